@@ -1,0 +1,638 @@
+Interface
+=========
+
+This page specifies everything that is seen at the ports and registers of
+``mussel_top`` and at the ports of the ``mussel_core`` partition. The decoding
+rule itself, and the code that it decodes, are given in :doc:`plan`.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``
+     - in
+     - Core clock, 1.0625 GHz (941 ps). Clocks every unit but the register block.
+   * - ``rst_n``
+     - in
+     - Core-domain reset, active low. Asserted asynchronously, released through a
+       two-stage synchronizer on ``clk``.
+   * - ``hclk``
+     - in
+     - Fabric clock, 400 MHz, asynchronous to ``clk``. Clocks the register block.
+   * - ``hresetn``
+     - in
+     - Fabric reset, active low, synchronous to ``hclk`` as AHB-Lite defines it.
+       It resets the register block directly, with no synchronizer.
+
+Channel input
+-------------
+
+Frames of 144 words of 128 bits arrive on a valid/ready port on the west edge.
+Word *j* of a frame holds column block *j* of the code: the channel signs of
+its 64 bits in bits 63:0 and their reliability bits in bits 127:64. Bit *l* of
+each half belongs to code bit 64 *j* + *l*. A transfer takes place in every
+``clk`` cycle in which ``ch_valid`` and ``ch_ready`` are both high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``ch_valid``
+     - in
+     - 1
+     - Word valid.
+   * - ``ch_ready``
+     - out
+     - 1
+     - The decoder takes the word in this cycle.
+   * - ``ch_data``
+     - in
+     - 128
+     - Channel word: signs in 63:0, reliability in 127:64.
+   * - ``ch_first``
+     - in
+     - 1
+     - Marks word 0 of a frame.
+   * - ``ch_last``
+     - in
+     - 1
+     - Marks word 143 of a frame.
+
+Framing
+~~~~~~~
+
+A frame is accepted when its first word carries ``ch_first``, its word 143
+carries ``ch_last``, and no word in between carries either flag. The
+distributor checks every word against these rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word received
+     - Outcome
+   * - ``ch_first`` while no frame is open
+     - Opens a frame; the word is word 0.
+   * - No ``ch_first`` while no frame is open
+     - Discarded. This is how the distributor finds frame alignment after a
+       reset or a framing error. It is not counted.
+   * - ``ch_first`` as word 1 to 143 of an open frame
+     - The open frame is dropped and counted as a framing error. The word opens
+       a new frame as its word 0.
+   * - ``ch_last`` as word 0 to 142
+     - The open frame, this word included, is dropped and counted as a framing
+       error.
+   * - Word 143 without ``ch_last``
+     - The open frame is dropped and counted as a framing error.
+   * - Word 143 with ``ch_last``
+     - The frame is complete and will be decoded.
+
+A dropped frame releases the channel buffer and the initial-syndrome
+accumulator that it had started to fill in its core, and it takes no sequence
+number: the next accepted frame gets the number that the dropped one had. It
+produces no output on ``dec_`` or ``fb_``. Instead, the ``framing`` bit of the
+status of the next accepted frame is set, and ``FRAMING_COUNT`` counts every
+dropped frame.
+
+Every accepted frame is decoded. Because frame alignment is marked by
+``ch_first``, a complete frame sent right after a reset is decoded, and a
+sender that resumes in mid-frame after a reset loses only the partial frame.
+
+``ch_ready`` is low while the core domain is in reset, and after the
+synchronized reset is released it stays low until the configuration has been
+transferred from the register block (see `Configuration transfer`_). It is also
+low while the distributor's input register holds a word that no core can take
+yet, which happens only when a word opens a frame and no core offers a free
+channel buffer. Inside an accepted frame no core ever stalls the input.
+
+Decoded output
+--------------
+
+Every accepted frame leaves on the east edge, in the order of input, as 128
+words of 64 bits. Word *j* holds the final decisions of column block *j*, so
+the 128 words carry the 8,192 user bits. The 16 parity column blocks are not
+output here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``dec_valid``
+     - out
+     - 1
+     - Word valid. Once high, it stays high with the word unchanged until
+       ``dec_ready`` is high.
+   * - ``dec_ready``
+     - in
+     - 1
+     - The receiver takes the word in this cycle.
+   * - ``dec_data``
+     - out
+     - 64
+     - Decisions of one column block, bit *l* for code bit 64 *j* + *l*.
+   * - ``dec_last``
+     - out
+     - 1
+     - Marks word 127 of a frame.
+   * - ``dec_status``
+     - out
+     - 14
+     - Frame status, valid with ``dec_last`` (zero on other words).
+
+.. list-table:: ``dec_status``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 7:0
+     - ``sequence``
+     - Sequence number of the frame. The first accepted frame after a core
+       reset is 0, and the number counts modulo 256.
+   * - 11:8
+     - ``iterations``
+     - Iterations run, 1 to 15.
+   * - 12
+     - ``failed``
+     - The iteration limit was reached with a non-zero syndrome.
+   * - 13
+     - ``framing``
+     - One or more frames were dropped for bad framing after the previous
+       accepted frame and before this one.
+
+Fallback output
+---------------
+
+A failed frame, when the fallback is enabled (``CTRL.fallback``), is also sent
+on the east edge for the controller's min-sum decoder: 288 words of 128 bits.
+Words 0 to 143 are the frame's channel words, exactly as they were received.
+Words 144 to 287 carry the last decisions of column blocks 0 to 143 in bits
+63:0, with bits 127:64 zero. Failed frames may leave ``fb_`` out of input
+order; ``fb_status`` identifies each one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``fb_valid``
+     - out
+     - 1
+     - Word valid; held with the word until ``fb_ready`` is high.
+   * - ``fb_ready``
+     - in
+     - 1
+     - The receiver takes the word in this cycle.
+   * - ``fb_data``
+     - out
+     - 128
+     - Channel word or decisions, as above.
+   * - ``fb_last``
+     - out
+     - 1
+     - Marks word 287.
+   * - ``fb_status``
+     - out
+     - 8
+     - Sequence number of the frame, valid with ``fb_last`` (zero on other
+       words).
+
+The fallback buffer holds one frame. A failed frame is given the buffer only
+when the buffer is empty and every older frame has already been drained from
+its core into the output reorder. The status of every frame older than the one
+in the fallback buffer, and of that frame itself, can therefore always reach
+``dec_``, whatever the receiver does with ``fb_ready``. A receiver may wait for
+a frame's ``dec_status`` before it raises ``fb_ready`` without a deadlock.
+The reverse does not hold: ``dec_`` can wait for ``fb_`` when a second failed
+frame needs the buffer, so ``fb_ready`` must not wait for ``dec_`` output of a
+later frame.
+
+Pass-through
+------------
+
+The flash write path's bus crosses the top from north to south on ``clk`` with
+a latency of exactly two cycles: what is on ``pt_in_valid`` and ``pt_in_data``
+before a rising edge of ``clk`` appears on ``pt_out_valid`` and
+``pt_out_data`` after the second edge after it. The two stages have no reset,
+so the latency holds through any reset of either domain. There is no ready.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Edge
+   * - ``pt_in_valid``
+     - in
+     - 1
+     - north
+   * - ``pt_in_data``
+     - in
+     - 256
+     - north
+   * - ``pt_out_valid``
+     - out
+     - 1
+     - south
+   * - ``pt_out_data``
+     - out
+     - 256
+     - south
+
+Register interface
+------------------
+
+The register block is an AHB-Lite slave on ``hclk``, on the north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+   * - ``ahb_hsel``
+     - in
+     - 1
+   * - ``ahb_haddr``
+     - in
+     - 12
+   * - ``ahb_htrans``
+     - in
+     - 2
+   * - ``ahb_hwrite``
+     - in
+     - 1
+   * - ``ahb_hsize``
+     - in
+     - 3
+   * - ``ahb_hburst``
+     - in
+     - 3
+   * - ``ahb_hprot``
+     - in
+     - 4
+   * - ``ahb_hready``
+     - in
+     - 1
+   * - ``ahb_hwdata``
+     - in
+     - 32
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+   * - ``ahb_hresp``
+     - out
+     - 1
+   * - ``ahb_hrdata``
+     - out
+     - 32
+
+A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]``
+are high (NONSEQ or SEQ). Bursts are taken as a sequence of single transfers,
+and ``ahb_hprot`` is ignored. Only word transfers (``ahb_hsize`` = 2) to a
+word-aligned address of the map below are supported: any other transfer gets
+the two-cycle ERROR response and has no effect. Every supported transfer
+completes with OKAY and no wait state, so ``ahb_hreadyout`` is low only in the
+first cycle of an ERROR response. Writes to read-only registers are ignored.
+Read data of a reserved field is zero.
+
+.. list-table:: Register map
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``CTRL``
+     - RW, staged
+     - 0x0000_0108
+     - 3:0 ``limit``, iteration limit (0 is taken as 1). 8 ``fallback``,
+       fallback output enabled.
+   * - 0x04
+     - ``SEED``
+     - RW, staged
+     - 0x1D0C_5EED
+     - 31:0 LFSR seed.
+   * - 0x08
+     - ``THRESH0``
+     - RW, staged
+     - 0xFFFF_FFFF
+     - Thresholds of iterations 1 to 8, four bits each, two's complement:
+       3:0 iteration 1, 7:4 iteration 2, and so on to 31:28 iteration 8.
+   * - 0x0C
+     - ``THRESH1``
+     - RW, staged
+     - 0x0FFF_FFFF
+     - Thresholds of iterations 9 to 15 in 27:0, as in ``THRESH0``.
+   * - 0x10
+     - ``COMMIT``
+     - WO
+     - –
+     - Writing 1 to bit 0 makes the staged registers live together. Reads
+       as zero.
+   * - 0x14
+     - ``STATUS``
+     - RO
+     - 0x0000_0000
+     - 0 ``commit_pending``: a commit has been written and the configuration
+       it made live has not yet reached the core domain.
+   * - 0x18
+     - ``FRAME_COUNT``
+     - RO
+     - 0
+     - Frames output on ``dec_``.
+   * - 0x1C
+     - ``FAIL_COUNT``
+     - RO
+     - 0
+     - Failed frames output on ``dec_``.
+   * - 0x20
+     - ``FRAMING_COUNT``
+     - RO
+     - 0
+     - Frames dropped for bad framing.
+   * - 0x24
+     - ``ITER_COUNT``
+     - RO
+     - 0
+     - Sum of the iterations of the frames output on ``dec_``.
+
+The counters are 32 bits wide, wrap, and are kept in the core domain, which
+resets them. Their values reach the register block with each configuration
+transfer, so a read returns a value that is at most a few hundred nanoseconds
+old, and a counter reads zero once a transfer has completed after a core
+reset. A frame is counted when its last word leaves ``dec_``.
+
+Configuration transfer
+~~~~~~~~~~~~~~~~~~~~~~
+
+Writes to the staged registers take no effect until ``COMMIT`` is written,
+which copies all of them into the live configuration in the same ``hclk``
+cycle. The live configuration reaches the core domain by a four-phase
+handshake that runs continuously:
+
+1. The core domain raises its request, holding its counter snapshot stable.
+2. The register block sees the request, takes the snapshot, loads its transfer
+   register from the live configuration and raises its acknowledge.
+3. The core domain sees the acknowledge, takes the transfer register as its
+   configuration and lowers its request.
+4. The register block sees the request low and lowers the acknowledge, and the
+   core domain waits for the acknowledge to fall before it starts again.
+
+Both directions pass through two-stage synchronizers. A round takes about six
+``hclk`` cycles. ``STATUS.commit_pending`` is set by a ``COMMIT`` write and
+cleared when a transfer that was loaded after that write has completed.
+
+A frame takes its configuration (limit, thresholds, seed and fallback enable)
+from the core domain when its first word is accepted. Frames therefore see
+configuration changes in the order of input, whatever order they decode in. A
+frame whose first word is accepted after ``STATUS.commit_pending`` reads zero
+is decoded with the committed configuration.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it does
+   * - ``rst_n`` alone
+     - Every ``clk`` register but the pass-through returns to its reset value:
+       frames in the cores, the reorder and the fallback buffer are lost, the
+       sequence number and the counters return to 0, ``dec_valid`` and
+       ``fb_valid`` go low, and ``ch_ready`` goes low. The core-domain
+       configuration is marked invalid. After release, ``ch_ready`` rises only
+       when a configuration transfer that started after the release has
+       completed, so the first frame is decoded with the live configuration.
+       The distributor then waits for a word with ``ch_first``. The register
+       block is not affected.
+   * - ``hresetn`` alone
+     - The register block returns to its reset values, staged and live
+       configuration included. A transfer in flight completes with the data
+       that was loaded before the reset, because the transfer register has no
+       reset. After the reset the register block loads no transfer until it has
+       seen the core's request low, and later transfers carry the reset
+       configuration, so frames whose first word is accepted after that use it.
+       Decoding, the outputs and the pass-through carry on.
+   * - Both
+     - As both rows above. The block is ready for frames once the first
+       transfer completes.
+
+No port accepts a transfer while the logic behind it is in reset:
+``ch_ready``, ``dec_valid`` and ``fb_valid`` are low while ``rst_n`` or its
+synchronized release is pending, and the register block takes no AHB transfer
+while ``hresetn`` is low. An AHB transfer in the first ``hclk`` cycle after
+``hresetn`` rises is taken. A word offered on ``ch_`` in the first ``clk``
+cycle after the synchronized release waits until ``ch_ready`` rises.
+
+Requests that meet on one resource
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - ``COMMIT`` write in the cycle a transfer is loaded
+     - The transfer carries the configuration from before the write; the next
+       one carries the new one, and ``commit_pending`` stays set until it has
+       completed.
+   * - Configuration reaching the core domain while a frame is being loaded
+     - The frame keeps the configuration it took at its first word. The new one
+       applies from the next frame whose first word is accepted.
+   * - Drain of a core against the output read of the same reorder memory
+     - The drain writes; the output read waits a cycle. ``dec_valid`` stays high
+       from a two-word prefetch.
+   * - Two cores that finish in the same cycle
+     - The one whose frame is older is granted its drain first. Only one core
+       drains at a time.
+   * - Two failed frames and one fallback buffer
+     - The older one takes the buffer; the younger one waits, holding its core,
+       until the buffer has been streamed out on ``fb_``.
+   * - A core that has a failed frame in its channel-buffer copy and a newly
+       finished frame
+     - The core requests the drain of the new frame only after the copy has
+       left the return bus.
+   * - ``fb_`` and ``dec_`` stalled together
+     - See `Fallback output`_: ``dec_`` never waits for ``fb_`` unless a second
+       failed frame needs the buffer.
+   * - Fallback disabled while failed frames are in flight
+     - Each frame uses the fallback enable it took at its first word.
+
+Partition ports
+---------------
+
+``mussel_core`` has the ports below, all on its pin edge. Every one of them is
+registered at the partition boundary on both sides: a core output comes
+straight from a register, a core input goes straight into one, and the top
+does the same. A signal therefore takes two ``clk`` edges from the register
+that drives it to the register that takes it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - Core clock.
+   * - ``rst_n``
+     - in
+     - 1
+     - Synchronized core reset, active low, synchronous.
+   * - ``in_free``
+     - out
+     - 1
+     - The core has an empty channel buffer and an empty accumulator and will
+       take a new frame. It falls no later than one cycle after the core takes a
+       word with ``in_first``, and stays low for at least one cycle.
+   * - ``in_valid``
+     - in
+     - 1
+     - A channel word for this core.
+   * - ``in_first``
+     - in
+     - 1
+     - With ``in_valid``: word 0 of a frame.
+   * - ``in_data``
+     - in
+     - 128
+     - Channel word.
+   * - ``in_sequence``
+     - in
+     - 8
+     - With ``in_first``: the frame's sequence number.
+   * - ``in_framing``
+     - in
+     - 1
+     - With ``in_first``: the frame's ``framing`` status bit.
+   * - ``in_abort``
+     - in
+     - 1
+     - A one-cycle pulse, alone, after the last word that was sent of a frame
+       that is dropped. The core empties the buffer and the accumulator that
+       the frame had filled.
+   * - ``cfg_limit``
+     - in
+     - 4
+     - Core-domain configuration, taken with ``in_first``.
+   * - ``cfg_threshold``
+     - in
+     - 60
+     - Thresholds of iterations 1 to 15, four bits each, iteration 1 in 3:0.
+   * - ``cfg_seed``
+     - in
+     - 32
+     - LFSR seed.
+   * - ``cfg_fallback``
+     - in
+     - 1
+     - Fallback enable; returned with the frame's status.
+   * - ``ret_request``
+     - out
+     - 1
+     - The core holds a finished frame and asks for its drain. Held until
+       ``ret_grant``.
+   * - ``sts_sequence``
+     - out
+     - 8
+     - With ``ret_request``: the frame's sequence number.
+   * - ``sts_iterations``
+     - out
+     - 4
+     - With ``ret_request``: iterations run.
+   * - ``sts_failed``
+     - out
+     - 1
+     - With ``ret_request``: the frame failed.
+   * - ``sts_framing``
+     - out
+     - 1
+     - With ``ret_request``: the ``framing`` bit the frame was loaded with.
+   * - ``sts_fallback``
+     - out
+     - 1
+     - With ``ret_request``: the fallback enable the frame was loaded with.
+   * - ``ret_grant``
+     - in
+     - 1
+     - A one-cycle pulse: the drain is granted.
+   * - ``ret_copy``
+     - in
+     - 1
+     - With ``ret_grant``: copy the frame's channel buffer to the fallback
+       buffer after its decisions.
+   * - ``ret_valid``
+     - out
+     - 1
+     - A return word.
+   * - ``ret_kind``
+     - out
+     - 1
+     - 0: a decision block; 1: half a channel word.
+   * - ``ret_data``
+     - out
+     - 64
+     - Return word.
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable.
+   * - ``scan_in``
+     - in
+     - 8
+     - Scan chain inputs.
+   * - ``scan_out``
+     - out
+     - 8
+     - Scan chain outputs.
+
+Drain
+~~~~~
+
+After a grant the core sends the frame's 144 decision blocks, column block 0
+first, with ``ret_kind`` low, in 144 consecutive cycles. With ``ret_copy`` it
+then sends the frame's 144 channel words as 288 halves, signs (bits 63:0) of
+word 0 first, then its reliability (bits 127:64), then word 1, each with
+``ret_kind`` high. Halves may have gaps between them; decision blocks have
+none. The core requests the drain of its next frame only after the last half
+has been sent.
+
+The top grants a drain when all of these hold: no other core is draining; the
+frame's sequence number *n* satisfies *n* - *oldest* < 4 (modulo 256), where
+*oldest* is the oldest frame not yet fully output on ``dec_``; and, for a
+failed frame whose fallback is enabled, the fallback buffer is empty and every
+frame older than *n* has been granted its drain. The top sets ``ret_copy``
+exactly for a failed frame whose fallback is enabled. A core never holds a
+grant while it waits, so a frame that cannot be granted blocks no other core.
+Among frames that can be granted in the same cycle, the oldest wins.
+
+Frame hand-over in a core
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core holds at most two frames: one that is decoding or has finished, and one
+that is loaded and waiting. It starts the waiting frame in the cycle its drain
+grant arrives, so the drain runs during the new frame's first iteration. A
+core with no waiting frame drains at once on its grant. The channel buffer of
+the finished frame is free after the drain, or after the copy with
+``ret_copy``. The accumulator is copied into the syndrome and cleared when the
+waiting frame starts, before any word of the next frame is taken.
