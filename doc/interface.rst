@@ -93,10 +93,15 @@ distributor checks every word against these rules:
      - The open frame is dropped and counted as a framing error.
    * - Word 143 with ``ch_last``
      - The frame is complete and will be decoded.
+   * - ``ch_first`` and ``ch_last`` on one word
+     - The word is a frame of one word. It is dropped and counted as a framing
+       error without waiting for a core. A frame that was open is dropped and
+       counted first, so the word counts twice in that case.
 
 A dropped frame releases the channel buffer and the initial-syndrome
 accumulator that it had started to fill in its core, and it takes no sequence
-number: the next accepted frame gets the number that the dropped one had. It
+number. Word 143 of a dropped frame is never sent to a core, because the
+distributor checks each word's flags before it forwards the word: the next accepted frame gets the number that the dropped one had. It
 produces no output on ``dec_`` or ``fb_``. Instead, the ``framing`` bit of the
 status of the next accepted frame is set, and ``FRAMING_COUNT`` counts every
 dropped frame.
@@ -177,7 +182,8 @@ A failed frame, when the fallback is enabled (``CTRL.fallback``), is also sent
 on the east edge for the controller's min-sum decoder: 288 words of 128 bits.
 Words 0 to 143 are the frame's channel words, exactly as they were received.
 Words 144 to 287 carry the last decisions of column blocks 0 to 143 in bits
-63:0, with bits 127:64 zero. Failed frames may leave ``fb_`` out of input
+63:0, with bits 127:64 zero. Streaming starts once the whole frame is in the
+buffer. Because of the grant rule below, failed frames leave ``fb_`` in input
 order; ``fb_status`` identifies each one.
 
 .. list-table::
@@ -213,11 +219,17 @@ The fallback buffer holds one frame. A failed frame is given the buffer only
 when the buffer is empty and every older frame has already been drained from
 its core into the output reorder. The status of every frame older than the one
 in the fallback buffer, and of that frame itself, can therefore always reach
-``dec_``, whatever the receiver does with ``fb_ready``. A receiver may wait for
-a frame's ``dec_status`` before it raises ``fb_ready`` without a deadlock.
-The reverse does not hold: ``dec_`` can wait for ``fb_`` when a second failed
-frame needs the buffer, so ``fb_ready`` must not wait for ``dec_`` output of a
-later frame.
+``dec_``, whatever the receiver does with ``fb_ready``. The receiver may
+therefore hold ``fb_ready`` low until it has seen the ``dec_status`` of the
+frame on ``fb_`` without a deadlock. It must not hold ``dec_ready`` low while
+it waits for ``fb_``: with four frames waiting in the reorder, a failed frame
+younger than them cannot be granted, and so never reaches ``fb_``.
+
+One failed frame holds the return bus for 436 cycles (grant round trip,
+decisions and copy) and the fallback buffer for about 720 cycles with
+``fb_ready`` high. At eight iterations a frame leaves every 298 cycles on
+average, so with the fallback enabled the throughput holds while no more than
+about two in five frames fail.
 
 Pass-through
 ------------
@@ -307,7 +319,10 @@ word-aligned address of the map below are supported: any other transfer gets
 the two-cycle ERROR response and has no effect. Every supported transfer
 completes with OKAY and no wait state, so ``ahb_hreadyout`` is low only in the
 first cycle of an ERROR response. Writes to read-only registers are ignored.
-Read data of a reserved field is zero.
+Read data of a reserved field is zero. A read returns the register as it stands
+after every earlier write, including a write in the transfer just before it, so
+a read of ``STATUS`` right after a ``COMMIT`` write returns
+``commit_pending`` = 1.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -348,7 +363,7 @@ Read data of a reserved field is zero.
    * - 0x14
      - ``STATUS``
      - RO
-     - 0x0000_0000
+     - 0x0000_0001
      - 0 ``commit_pending``: a commit has been written and the configuration
        it made live has not yet reached the core domain.
    * - 0x18
@@ -395,14 +410,26 @@ handshake that runs continuously:
    core domain waits for the acknowledge to fall before it starts again.
 
 Both directions pass through two-stage synchronizers. A round takes about six
-``hclk`` cycles. ``STATUS.commit_pending`` is set by a ``COMMIT`` write and
-cleared when a transfer that was loaded after that write has completed.
+``hclk`` cycles. ``STATUS.commit_pending`` is set by a ``COMMIT`` write and by
+``hresetn``, and cleared when a transfer that was loaded after that write or
+reset has completed.
+
+The handshake belongs to the core domain's reset. Its register-block side
+(request synchronizer, acknowledge and transfer state) is reset by ``rst_n``
+through a second reset synchronizer on ``hclk``, not by ``hresetn``. A core
+reset therefore restarts both sides, and after it the core side raises its
+request only once it has seen the acknowledge low. A fabric reset leaves the
+handshake running. The transfer register and the counter snapshot have no
+reset: the transfer register is loaded only while the acknowledge is low, and
+the snapshot only when the core side raises its request.
 
 A frame takes its configuration (limit, thresholds, seed and fallback enable)
-from the core domain when its first word is accepted. Frames therefore see
-configuration changes in the order of input, whatever order they decode in. A
-frame whose first word is accepted after ``STATUS.commit_pending`` reads zero
-is decoded with the committed configuration.
+from the core domain in the cycle its word 0 is transferred on ``ch_``, and the
+distributor holds that copy with the frame until the frame has been handed to a
+core. Frames therefore see configuration changes in the order of input,
+whatever order they decode in. A frame whose word 0 is transferred after a read
+of ``STATUS`` has returned ``commit_pending`` = 0 is decoded with the committed
+configuration.
 
 Resets
 ------
@@ -424,11 +451,10 @@ Resets
        block is not affected.
    * - ``hresetn`` alone
      - The register block returns to its reset values, staged and live
-       configuration included. A transfer in flight completes with the data
-       that was loaded before the reset, because the transfer register has no
-       reset. After the reset the register block loads no transfer until it has
-       seen the core's request low, and later transfers carry the reset
-       configuration, so frames whose first word is accepted after that use it.
+       configuration included, and ``commit_pending`` is set. The handshake
+       carries on: a transfer in flight completes with the data that was
+       loaded before the reset, and the next transfer carries the reset
+       configuration, which clears ``commit_pending`` when it completes.
        Decoding, the outputs and the pass-through carry on.
    * - Both
      - As both rows above. The block is ready for frames once the first
@@ -459,9 +485,8 @@ Requests that meet on one resource
    * - Drain of a core against the output read of the same reorder memory
      - The drain writes; the output read waits a cycle. ``dec_valid`` stays high
        from a two-word prefetch.
-   * - Two cores that finish in the same cycle
-     - The one whose frame is older is granted its drain first. Only one core
-       drains at a time.
+   * - Two cores whose frames can be granted in the same cycle
+     - The older frame is granted first. Only one core drains at a time.
    * - Two failed frames and one fallback buffer
      - The older one takes the buffer; the younger one waits, holding its core,
        until the buffer has been streamed out on ``fb_``.
@@ -470,19 +495,23 @@ Requests that meet on one resource
      - The core requests the drain of the new frame only after the copy has
        left the return bus.
    * - ``fb_`` and ``dec_`` stalled together
-     - See `Fallback output`_: ``dec_`` never waits for ``fb_`` unless a second
-       failed frame needs the buffer.
+     - See `Fallback output`_: ``fb_ready`` may wait for ``dec_``, never the
+       reverse.
+   * - Read of a register in the transfer after a write to it
+     - The read returns the written value.
    * - Fallback disabled while failed frames are in flight
      - Each frame uses the fallback enable it took at its first word.
 
 Partition ports
 ---------------
 
-``mussel_core`` has the ports below, all on its pin edge. Every one of them is
-registered at the partition boundary on both sides: a core output comes
-straight from a register, a core input goes straight into one, and the top
-does the same. A signal therefore takes two ``clk`` edges from the register
-that drives it to the register that takes it.
+``mussel_core`` has the ports below, all on its pin edge. Every one of them but
+``clk``, ``rst_n`` and the scan ports is registered at the partition boundary on
+both sides: a core output comes straight from a register, a core input goes
+straight into one, and the top does the same. A signal therefore takes two
+``clk`` edges from the register that drives it to the register that takes it.
+``rst_n`` comes from the top's reset synchronizer and may pass one more
+register inside the core. ``scan_en`` and the chains are never registered.
 
 .. list-table::
    :header-rows: 1
@@ -613,11 +642,14 @@ After a grant the core sends the frame's 144 decision blocks, column block 0
 first, with ``ret_kind`` low, in 144 consecutive cycles. With ``ret_copy`` it
 then sends the frame's 144 channel words as 288 halves, signs (bits 63:0) of
 word 0 first, then its reliability (bits 127:64), then word 1, each with
-``ret_kind`` high. Halves may have gaps between them; decision blocks have
-none. The core requests the drain of its next frame only after the last half
-has been sent.
+``ret_kind`` high, in 288 consecutive cycles. Neither stream has gaps. The
+core requests the drain of its next frame only after the last half has been
+sent.
 
-The top grants a drain when all of these hold: no other core is draining; the
+The return path is busy from a grant until the last word that the grant asks
+for has arrived, and after a grant the top ignores that core's
+``ret_request`` until it has seen it low. The top grants a drain when all of
+these hold: the return path is not busy; the
 frame's sequence number *n* satisfies *n* - *oldest* < 4 (modulo 256), where
 *oldest* is the oldest frame not yet fully output on ``dec_``; and, for a
 failed frame whose fallback is enabled, the fallback buffer is empty and every
@@ -632,7 +664,9 @@ Frame hand-over in a core
 A core holds at most two frames: one that is decoding or has finished, and one
 that is loaded and waiting. It starts the waiting frame in the cycle its drain
 grant arrives, so the drain runs during the new frame's first iteration. A
-core with no waiting frame drains at once on its grant. The channel buffer of
+core with no completely loaded frame drains at once on its grant, and a frame
+that completes its load while the core has no frame decoding or waiting for a
+grant starts as soon as its word 143 has been taken. The channel buffer of
 the finished frame is free after the drain, or after the copy with
 ``ret_copy``. The accumulator is copied into the syndrome and cleared when the
 waiting frame starts, before any word of the next frame is taken.
