@@ -346,13 +346,13 @@ a read of ``STATUS`` right after a ``COMMIT`` write returns
    * - 0x08
      - ``THRESH0``
      - RW, staged
-     - 0xFFFF_FFFF
+     - 0x0000_000F
      - Thresholds of iterations 1 to 8, four bits each, two's complement:
        3:0 iteration 1, 7:4 iteration 2, and so on to 31:28 iteration 8.
    * - 0x0C
      - ``THRESH1``
      - RW, staged
-     - 0x0FFF_FFFF
+     - 0x0000_0000
      - Thresholds of iterations 9 to 15 in 27:0, as in ``THRESH0``.
    * - 0x10
      - ``COMMIT``

@@ -110,7 +110,741 @@ steps a visit: new bit *k* is old bit *k* + 64 for *k* < 63, and old bits
 Default configuration
 ~~~~~~~~~~~~~~~~~~~~~
 
-At reset every threshold is -1, the limit is 8 and the seed is 0x1D0C_5EED. A
-bit then flips outright when its energy is -2 or less, and with its
-perturbation bit when its energy is -1. The model's README gives the
-convergence that this gives on the test frames.
+At reset the threshold of iteration 1 is -1 and every later one is 0, the
+limit is 8 and the seed is 0x1D0C_5EED. In iteration 1 a bit then flips
+outright when its energy is -2 or less and with its perturbation bit when its
+energy is -1. From iteration 2 on it also flips, with its perturbation bit, an
+unreliable bit with two of its three checks unsatisfied. The model's README
+gives the convergence of this schedule and of the others that were tried.
+
+Core
+----
+
+Loop
+~~~~
+
+A core decodes one frame at a time. The syndrome, 16 row blocks of 64 bits, is
+held in 1,024 flops, and each column block passes through four register stages
+between reading its three row blocks and writing them back. Column block *j* of
+an iteration enters the read stage in cycle *t* = *j*, counted from the start
+of the iteration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycle
+     - Work
+   * - Read
+     - *t*
+     - Select the row block of each port from the syndrome (16 to 1) and
+       rotate it by the port's shift into lane order.
+   * - Flip
+     - *t* + 1
+     - Form the energy of the 64 lanes from the registered syndromes, channel
+       bits, decisions and perturbation bits, and decide the flips.
+   * - Unrotate
+     - *t* + 2
+     - Rotate the flip vector back by each of the three shifts.
+   * - Write
+     - *t* + 3
+     - XOR the three rotated flip vectors into their row blocks.
+
+The writes of column block *j* land at the end of cycle *t* + 3, so a read in
+cycle *t* sees the writes of column blocks up to *j* - 4. Column blocks *j* - 3
+to *j* - 1 are still in the loop, but none of them shares a row block with
+*j*, because sharing blocks are at least 5 apart. No bypass is needed, and the
+schedule is exactly the serial one of `Processing order`_. The flip decision
+closes in one cycle from registered inputs, and the path from syndrome read to
+write-back in four.
+
+Iteration
+~~~~~~~~~
+
+The reads of column blocks 0 to 143 take cycles 0 to 143 of an iteration. The
+last write lands at the end of cycle 146, the syndrome is checked for zero in
+cycle 147, and the next iteration reads column block 0 in cycle 148. An
+iteration therefore takes 144 + 4 = 148 cycles. The check ends the frame when
+the syndrome is zero or the iteration is the frame's limit.
+
+The LFSR advances by 64 steps at each column visit and holds during the four
+cycles at the end of an iteration. Visit *v* thus uses bits 64 *v* to 64 *v* +
+63, as `Perturbation`_ specifies. It is loaded from the frame's seed when the
+frame starts.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Contents
+     - Use
+   * - Channel buffers A and B
+     - ``fakeram_256x128``
+     - Word *j* (0 to 143) holds channel word *j*, signs in 63:0 and
+       reliability in 127:64.
+     - Ping-pong. The buffer of the decoding frame is read every cycle, and
+       the other is written one word a cycle while the next frame loads.
+   * - Decisions, even and odd
+     - ``ram_1r1w_128x64``
+     - The decisions of column block *j* at address *j* / 2 (rounded down) of
+       bank *j* mod 2, 72 words a bank.
+     - Written at every column visit. Read by the decoding from iteration 2
+       on, and by the drain of the previous frame during iteration 1.
+
+The decision blocks are split over two macros by column parity because the 144
+of them exceed the 128 words of one macro.
+
+Both memories are addressed from a column counter that runs two cycles ahead of
+the read stage. The address of column block *j* is registered at the end of
+cycle *t* - 2, the macro takes it at the end of cycle *t* - 1, and its output
+is registered at the end of cycle *t*, beside the rotated syndromes. The flip
+stage thus takes every input from a register. The new decisions of column block
+*j* are registered by the flip stage and written in cycle *t* + 2.
+
+Iteration 1 takes the current decisions from the channel signs and leaves the
+decision memories' read ports free. They serve the drain of the previous frame
+(see `Hand-over, drain and copy`_). The drain reads column block *j* in the
+slot in which the decoding would read it, which comes before the new frame
+writes it.
+
+Initial syndrome
+~~~~~~~~~~~~~~~~
+
+A second bank of 1,024 flops, the accumulator, builds the initial syndrome H
+*y* of the next frame while that frame loads. Each loaded word *j* adds its
+signs to row blocks 3 *j* + *k* (mod 16) for *k* = 0, 1, 2, rotated by
+*s*\ (*j*, *k*). The accumulator has three rotators of its own, because the
+loop's rotators are busy with the decoding frame. When the frame starts, the
+accumulator is copied into the syndrome and cleared in the same cycle.
+
+Without the accumulator, each frame would need a syndrome pass of 148 cycles
+before its first iteration. A frame would then take 9 x 148 + 6 = 1,338 cycles,
+and four cores would deliver 26.0 Gb/s, 10% below the target.
+
+With one accumulator, a core holds at most one loaded frame that has not
+started. It raises ``in_free`` only when a channel buffer is free and the
+accumulator is empty, and the copy and clear always come before the first word
+of the next load. An ``in_abort`` clears the accumulator and frees the buffer
+that the dropped frame had filled.
+
+Hand-over, drain and copy
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame is finished at the zero check that ends it. The core then raises
+``ret_request`` with the frame's status, and on ``ret_grant`` it starts the
+waiting frame (copy and clear of the accumulator, LFSR load, column counter to
+0) and drains the finished one. About six cycles pass between the last check of
+one frame and the first read of the next, because the request and the grant
+each cross two boundary registers, the top takes one cycle to decide, and the
+start takes one. This is the hand-over of the frame time in `Throughput`_.
+
+The drain is tied to the new frame's column counter and cannot stall. With
+``ret_copy``, the channel-buffer copy follows it on the same return bus.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Period after the start
+     - Return bus
+     - Finished frame's channel buffer
+   * - First 144 cycles
+     - 144 decision blocks, one a cycle
+     - Held
+   * - Next 288 cycles (with ``ret_copy``)
+     - 288 halves, one a cycle
+     - Read one word every two cycles
+   * - After the drain or copy
+     - Free. The core may request the drain of its next frame.
+     - Free. The core may offer it for loading.
+
+An idle core, one with no waiting frame, drains on its grant with a counter of
+its own.
+
+Clock gating
+~~~~~~~~~~~~
+
+Each syndrome row block has its own clock gate, enabled in the cycles in which
+the write stage writes it and at the copy. Every row block is written by 144 x
+3 / 16 = 27 of the 144 column blocks, which clocks a syndrome row block in
+about 27 of the 148 cycles of an iteration. The accumulator's row blocks are
+gated alike, in 27 of the 144 cycles of a load and at the clear. The loop
+pipeline is gated while no frame decodes.
+
+Top
+---
+
+Input distributor
+~~~~~~~~~~~~~~~~~
+
+The distributor stands in the west band. Its input register takes the ``ch_``
+words at the west edge and checks them against the framing rules of
+:doc:`interface`. A word with ``ch_first`` opens a frame and selects a core,
+the next in rotation (``u_core0`` to ``u_core3``) that offers a free channel
+buffer. ``in_free`` reaches the distributor through two boundary registers, so
+the distributor counts a core as taken from the word with ``in_first`` that it
+sends there until it has seen ``in_free`` low. The frame's words then go out on
+the shared ``in_`` bus with that core's ``in_valid``, one in each cycle in
+which ``ch_`` delivers one.
+
+The first word carries the frame's sequence number, its ``framing`` bit and the
+core-domain configuration on ``cfg_``, all of which the core takes with
+``in_first``. The sequence number counts accepted frames modulo 256. A dropped
+frame sends ``in_abort`` to its core, keeps its number for the next accepted
+frame, sets that frame's ``framing`` bit and counts one framing error.
+
+Output reorder
+~~~~~~~~~~~~~~
+
+Two ``fakeram_256x64`` hold four slots of 128 words. Word *w* of slot *s* is at
+address 64 *s* + *w* / 2 (rounded down) of memory *w* mod 2. A stream of words
+thus alternates between the two memories. Frame *n* owns slot *n* mod 4 and is
+granted its drain only under the rules of the Drain section of
+:doc:`interface`. Decision blocks 0 to 127 of a drain are written to its slot,
+and blocks 128 to 143 are not stored here.
+
+The output reads the oldest frame from its slot, sends its 128 words on
+``dec_`` with the status on the last, counts it and frees the slot. A drain and
+the output read collide when both address the same memory in one cycle. The
+drain always wins, because it cannot stall. The output read yields the cycle,
+and a two-word prefetch keeps ``dec_valid`` high across the yield. Once both
+advance every cycle they fall into opposite phases and collide no more.
+
+The grant logic stands beside the reorder. Among the requests that the rules
+allow, the oldest frame wins, counted from the oldest frame not yet output. A
+grant is a one-cycle pulse, after which the top ignores that core's request
+until it has seen it low. Only one core drains at a time. A channel-buffer copy
+does not count as a drain, because it writes only the fallback buffer.
+
+The four cores' drains take 4 x 144 = 576 of every 1,190 cycles, and the
+loading order staggers the cores' frames by at least 144 cycles. In steady
+state no drain waits for another.
+
+Fallback buffer
+~~~~~~~~~~~~~~~
+
+The buffer holds one failed frame. With ``ret_copy``, the drain's 144 decision
+blocks are written to a ``fakeram_256x64`` at address *j*, and the copy's
+halves are paired into 128-bit words and written to a ``fakeram_256x128`` at
+address
+*j*. The frame leaves on ``fb_`` as 144 channel words followed by 144 decision
+blocks, with the sequence number on the last word, and the buffer is empty once
+the last word has been taken.
+
+A failed frame fills the buffer in 144 + 288 = 432 cycles, and ``fb_`` empties
+it in 288 cycles or more. With ``fb_ready`` high, the buffer thus takes a
+failed frame about every 720 cycles, one in about 2.4 frames at the full frame
+rate of one every 1,190 / 4 = 298 cycles. If failures come faster, failed
+frames wait for their grant and the throughput falls. The power-virus run,
+whose frames all fail, therefore turns the fallback off.
+
+Register block
+~~~~~~~~~~~~~~
+
+The AHB-Lite slave stands in the west band on ``hclk``. It holds the staged and
+live configuration, ``STATUS`` and the transfer register, which has no reset.
+The core-domain side of the handshake holds the configuration that drives
+``cfg_`` and a flag that marks it valid, which ``rst_n`` clears. Only the
+request and the acknowledge pass through two-stage synchronizers. The
+configuration and the counter snapshot are held stable while they cross, so
+they need none, and their paths are bounded by a maximum delay in the
+constraints.
+
+The four counters are kept in the core domain in the west band, beside the
+handshake. The output reorder sends one event for each frame that leaves
+``dec_`` (its failed bit and iteration count) rather than the 128 counter bits
+across the die.
+
+Pass-through
+~~~~~~~~~~~~
+
+The bus's 257 bits pass two flop stages on ``clk`` with no reset, placed in the
+vertical channel. The first stage stands near the north end and the second near
+the south end. The port paths are then short, and the full cycle between the
+stages covers the distance between them.
+
+Throughput
+----------
+
+Loading, the initial syndrome and the drain overlap with decoding, and a frame
+holds its core for its iterations and the hand-over alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Derivation
+     - Value
+   * - Iteration
+     - 144 column visits + 4 cycles
+     - 148 cycles
+   * - Frame at 8 iterations
+     - 8 x 148 + about 6 for the hand-over
+     - about 1,190 cycles
+   * - Throughput of four cores
+     - 4 x 8,192 bits / (1,190 x 0.941 ns)
+     - 29.3 Gb/s
+   * - Input port busy
+     - 4 x 144 words
+     - 576 of 1,190 cycles (48%)
+   * - Output port busy
+     - 4 x 128 words
+     - 512 of 1,190 cycles (43%)
+   * - Longest frame time for 29,000 Mb/s
+     - 4 x 8,192 bits / (29,000 Mb/s x 0.941 ns)
+     - 1,200 cycles
+
+The hand-over can thus take up to 16 cycles before the throughput limit is
+missed. A frame that runs 8 iterations takes the same time whether it converges
+or fails, so the figure is the frame rate times 8,192 bits. The bench's
+workload run prints ``FIGURE throughput_mbps`` *N*, measured over its steady
+state from the times of the DUT's own output, and the limits hold it to at
+least 29,000.
+
+A failed frame with the fallback on occupies its core's return bus for 144 +
+288 = 432 cycles. The core's next frame finishes at least 148 cycles per
+iteration after the start. It waits for the bus only when it runs fewer than
+three iterations (2 x 148 = 296 < 432 < 3 x 148 = 444).
+
+Clocks, resets, modes and test
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+     - Units
+   * - Core
+     - ``clk``
+     - 941 ps
+     - 10 ns
+     - Cores, distributor, output reorder, fallback buffer, core-domain
+       configuration and counters, pass-through
+   * - Fabric
+     - ``hclk``
+     - 2.5 ns
+     - 10 ns
+     - Register block. Asynchronous to ``clk``.
+
+The uncertainty is 28 ps for setup and 8 ps for hold, and the skew of ``clk``
+is at most 100 ps across the hierarchy. ``clk`` enters on the north edge and
+runs down the vertical channel to the centre crossing, where the clock pins of
+the four partitions meet. The partitions are thus clocked from one point of the
+trunk, and the top's tree is balanced to their insertion delay as their timing
+views give it. ``hclk`` serves only the register block.
+
+The behaviour of each reset is specified in the Resets section of
+:doc:`interface`. ``rst_n`` is asserted asynchronously and released by a
+two-stage synchronizer in the west band. Every other flop has a synchronous
+reset, because ASAP7's scan flops have no asynchronous one, and the
+synchronizer's two flops are the only ones kept off the scan chains. The
+synchronized reset reaches the cores through the boundary registers, two cycles
+after the top, which the configuration transfer after a release outlasts by
+far. ``hresetn`` resets the register block directly.
+
+The modes are ``func`` and ``shift``. Scan is full, and no chain mixes clock
+domains or ends on a synchronizer's first stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scan bits
+     - Chains
+     - Clock
+     - Flops
+   * - 8 *k* to 8 *k* + 7
+     - 8 in ``u_core``\ *k*
+     - ``clk``
+     - About 3,500 a core, about 440 a chain (estimate)
+   * - 32 to 38
+     - 7 in the top
+     - ``clk``
+     - The top's own
+   * - 39
+     - 1 in the top
+     - ``hclk``
+     - The register block
+
+Both clocks shift at 10 ns (100 MHz). ``scan_en`` drives every scan enable and
+the test enable of every clock gate, and is held at 0 by case analysis in
+``func``. The chains are stitched by location after the first global placement.
+
+The clock gates are ASAP7's ICG behind one wrapper, whose enable is forced
+while its domain's reset is asserted, so that gated flops see the reset. They
+are placed on each syndrome and accumulator row block, the loop pipeline of
+each core and the top's wide registers that load rarely. Cells are LVT, with
+SLVT on critical paths only, at most 28% of the cells of each level.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The macro areas come from the kit's LEF views. ``ram_1r1w_128x64`` has the size
+of the kit's ``fakeram7_128x64``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size
+     - Area
+     - In a core
+     - In the top
+   * - ``fakeram_256x128``
+     - 16.72 x 84.0 um
+     - 1,404.5 um\ :sup:`2`
+     - 2
+     - 1
+   * - ``fakeram_256x64``
+     - 16.72 x 42.0 um
+     - 702.2 um\ :sup:`2`
+     - 0
+     - 3
+   * - ``ram_1r1w_128x64``
+     - 16.72 x 21.6 um
+     - 361.2 um\ :sup:`2`
+     - 2
+     - 0
+
+A core's macros take 2 x 1,404.5 + 2 x 361.2 = 3,531 um\ :sup:`2`. The cell
+area is the plan's estimate, to be replaced by the first synthesis. A core has
+about 3,500 flops, which as scan flops (1.35 x 0.27 um) take about 1,280
+um\ :sup:`2`, and some 22,500 other cells at about 0.08 um\ :sup:`2` each, for
+about 3,100 um\ :sup:`2` of cells in all. At 48% utilization, counted as cells,
+taps and macros over the core area, the core needs (3,100 + 3,531) / 0.48 =
+13,800 um\ :sup:`2`, which at 1.4:1 is 99 x 139 um. The floorplan snaps this to
+98.928 x 138.24 um, 1,832 sites by 512 rows (48.5%), and the outline is sized
+again from the synthesized netlist.
+
+The two channel buffers stand against the west and east edges with their pins
+facing inward, the west one mirrored (MY) because the macro's pins are on its
+left edge. The decision memories stand above them on the same edges, in the
+same orientations, and each column of 84.0 + 21.6 = 105.6 um is flush with the
+north edge. The syndrome banks, rotators and lanes fill the centre column,
+about 66 um wide. The boundary registers run along the south edge, which is the
+pin edge, and take the south corners below the macros.
+
+All 341 signal, clock and scan pins lie on the south edge on M5 tracks clear of
+the supply straps. They follow the data flow from west to east: ``in_``,
+``cfg_``, ``rst_n`` and ``scan_``, then ``sts_`` and ``ret_``, and ``clk`` last
+at the east end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Pins
+   * - ``in_``
+     - 141
+   * - ``cfg_``
+     - 97
+   * - ``ret_`` and ``sts_``
+     - 84
+   * - ``scan_``
+     - 17
+   * - ``clk``, ``rst_n``
+     - 2
+
+Top
+~~~
+
+The partitions stand 2 x 2 as ``u_core0`` (north-west, R0), ``u_core1``
+(north-east, MY), ``u_core2`` (south-west, MX) and ``u_core3`` (south-east,
+R180). Every pin edge then faces the horizontal channel between the rows, and
+every clock pin lies at the centre crossing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Dimension
+     - Derivation
+     - Value
+   * - Width
+     - 15 (west band) + 98.9 + 12 (vertical channel) + 98.9 + 31 (east band)
+     - 256 um
+   * - Height
+     - 1.2 x 256
+     - 307 um
+   * - Rows and channel
+     - 138.2 + 12 + 138.2
+     - 288.5 um, leaving about 9 um at the north and south edges
+
+The west band holds the input distributor, the register block, the reset
+synchronizer and the core-domain configuration and counters. The east band is
+31 um wide, which is a SRAM's 16.72 um, a halo of about 2 um and a column of
+about 12 um for the output reorder, the grant logic and the fallback buffer.
+The four top SRAMs stand against the east edge with their pins facing west, the
+two reorder memories nearest the horizontal channel. Their stack is 3 x 42.0 +
+84.0 = 210 um of the 307 um edge. The macros block M1 to M4 only, so the
+``dec_`` and ``fb_`` pins of the east edge are reached over them on M6.
+
+The top's boundary registers for the partition ports stand with their units in
+the bands, and the horizontal channel holds only wires and their repeaters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+   * - ``ch_``
+     - West
+   * - ``dec_``, ``fb_``
+     - East
+   * - ``pt_in_``, ``ahb_``, ``clk``, ``rst_n``, ``hclk``, ``hresetn``
+     - North
+   * - ``pt_out_``, ``scan_``
+     - South
+
+Channels and layers
+~~~~~~~~~~~~~~~~~~~
+
+The pitches are those of the kit's technology LEF: M4 and M5 48 nm, M6 and M7
+64 nm. A 12 um channel therefore has 250 tracks on M4 and 187 on M6 along it,
+437 in all, and as many on M5 and M7 across it. M2 and M3 are left to the
+cells.
+
+The busiest section of the horizontal channel is at the centre crossing, where
+the signals from the west band to the east pair pass the return buses of the
+west pair on their way to the east band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wires at the centre crossing
+     - Count
+   * - ``in_data``, ``in_first``, ``in_sequence``, ``in_framing`` (shared)
+     - 138
+   * - ``in_valid``, ``in_abort``, ``in_free`` of the east pair
+     - 6
+   * - ``cfg_`` (shared)
+     - 97
+   * - ``ret_`` and ``sts_`` of the west pair, 2 x 84
+     - 168
+   * - Reset and counter events
+     - about 7
+   * - Total
+     - about 416
+
+That is 95% of the 437 tracks, too full to route. The configuration bus is
+therefore routed on M6 over the partitions, whose own routing ends at M5, and
+drops to their pins on M5 and M7. The channel then carries about 320 wires, 73%
+of its tracks.
+
+The vertical channel carries the pass-through's 257 wires on M5 and M7, and in
+its south half also the 65 scan wires of the cores and the clock trunk, about
+325 of its 437 tracks. M7 over the partitions takes any overflow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signals
+     - Power
+   * - ``mussel_core``
+     - M1 to M5
+     - M1, M2 and M5
+   * - ``mussel_top``
+     - M1 to M7
+     - M8 and M9, with rails and straps below them for the top's own rows
+
+Power grid and IR drop
+----------------------
+
+Bumps stand at 50 um pitch over the whole die, alternating VDD and VSS along
+each row and column. On 256 x 307 um that is 5 x 6 = 30 bump sites, 15 for each
+rail. They feed M9, and each bump is a feed point of sign-off's IR analysis. M8
+and M9 carry the top's mesh and nothing else. M9 runs north to south under the
+bump columns, with a VDD and a VSS strap at each column because its bumps
+alternate. M8 runs east to west and reaches the partitions' M5 through stacked
+vias, and the top's own rows through straps in the bands and channels.
+
+The M8 straps over a partition are symmetric about its horizontal centre line,
+with a VDD strap on that line, and the partition's M5 straps are symmetric
+about its vertical centre line with their nets kept. Every orientation of the
+partition then lands the top's vias on the same points. The M8 straps of each
+rail are 10 um apart, VDD and VSS alternating every 5 um. The drop along an M5
+strap between two landings grows with the square of their distance, and the
+0.5% that the review found at 25 um (row 11 of :doc:`design_review`) becomes
+about 0.08% at 10 um, a tenth of the partition's share. The row centres are
+138.24 + 12 = 150.24 um apart, not a whole number of pitches, so the straps of
+each half of the die are aligned to their own row's centre. The two halves are
+0.24 um out of step, which the straps in the horizontal channel absorb.
+
+The partition's supply pins are M5 pads at exactly those landing points, so its
+own IR run is fed only there and counts the drop along its M5 straps. Its grid
+is M1 and M2 rails along the rows and M5 straps, which also cross the SRAMs' M4
+supply stripes. The lane array and rotators are both the hottest area and the
+one that needs the most M2 to M5 tracks. The grid is refined there by
+measurement, and each grid change has its hot-spot figures recorded before and
+after.
+
+The limit of 3% of VDD per rail holds at 1.25 times the power-virus power. It
+is shared between the levels, because their drops add. The top gets the larger
+share because it carries the whole die's current from the bumps through the
+stacked vias. Sign-off measures the drop at the workload's own power, and
+static drop scales with current, which divides each share by 1.25.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Path
+     - At 1.25 x virus power
+     - Limit at virus power
+   * - ``mussel_top``
+     - Bumps to partition pads and top cells
+     - 2.0% (14 mV)
+     - 1.6% (11.2 mV)
+   * - ``mussel_core``
+     - Pads to its cells
+     - 1.0% (7 mV)
+     - 0.8% (5.6 mV)
+   * - Sum
+     -
+     - 3.0% (21 mV)
+     - 2.4% (16.8 mV)
+
+The millivolts are at the typical corner's 0.7 V, where the IR analysis runs.
+
+The SRAM power for the analysis is the specification's estimate at full rate,
+whatever the access rate of the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Power
+     - Per core
+     - Top
+   * - ``fakeram_256x128``
+     - 4 mW
+     - 2 (8 mW)
+     - 1 (4 mW)
+   * - ``fakeram_256x64``
+     - 3 mW
+     - 0
+     - 3 (9 mW)
+   * - ``ram_1r1w_128x64``
+     - 2.5 mW
+     - 2 (5 mW)
+     - 0
+   * - Total
+     -
+     - 13 mW
+     - 13 mW
+
+The kit's fakeram Liberty views state about 3 mW of clock-pin power of their
+own, which would count on top of these figures. Sign-off therefore reads them
+through a build-time copy with the power groups removed and the timing
+unchanged. ``ram_1r1w_128x64`` is written without power groups.
+
+The power-virus run is the bench's ``workload`` run. Its channel words are
+random, which no decoder corrects, so every frame runs to the limit of 8, with
+about a quarter of the lanes expected to flip each cycle. The bench prints the
+measured flip rate. The fallback is off, to keep failed frames from stalling
+the cores. All four cores are busy, ``ch_valid`` and ``dec_ready`` are held
+high, and the pass-through data is inverted every cycle. At a limit of 8 the
+cores set the port rates (48% and 43%), and the ``workload4`` run repeats it at
+a limit of 4. A frame then takes 4 x 148 + 6 = 598 cycles, the input is busy
+576 of them (96%) and the output 512 (86%). Sign-off's power and IR checks are
+run on both, and the higher drop is the one held to the limit.
+
+Timing budgets
+--------------
+
+Ports of the top
+~~~~~~~~~~~~~~~~
+
+The limits give the delay outside each port, counted from the mean clock
+arrival at the port registers. What is left inside, after the setup uncertainty
+of 28 ps, is for the wire and setup of an input register or the clock-to-output
+and wire of an output register. Every top port goes straight into or out of a
+register beside its pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside
+     - Share of the period
+     - Inside
+   * - ``ch_``
+     - ``clk``
+     - 423 ps
+     - 45%
+     - 490 ps
+   * - ``dec_``
+     - ``clk``
+     - 376 ps
+     - 40%
+     - 537 ps
+   * - ``fb_``
+     - ``clk``
+     - 470 ps
+     - 50%
+     - 443 ps
+   * - ``pt_``
+     - ``clk``
+     - 517 ps
+     - 55%
+     - 396 ps
+   * - ``ahb_``
+     - ``hclk``
+     - 1,250 ps
+     - 50%
+     - 1,222 ps
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+Every functional partition port is registered on both sides, and each path runs
+from a register on one level to a register on the other in one cycle of 941 ps,
+which the plan divides as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Share
+     - Time
+   * - Driving side, clock-to-output and wire to the partition edge
+     - 43%
+     - 406 ps
+   * - Receiving side, wire from the edge and setup
+     - 43%
+     - 406 ps
+   * - Setup uncertainty
+     - 3%
+     - 28 ps
+   * - Skew between the two levels' registers
+     - 11%
+     - 100 ps
+
+The skew share is the full 100 ps allowed across the hierarchy, and the rest,
+941 - 28 - 100 = 813 ps, is split evenly between the sides. The partition's
+constraints therefore put 941 - 28 - 406 = 507 ps outside each of its ports.
+The top times these paths through the partition's timing views, whose arcs
+carry the partition's side. The longest top-side wire runs from the west band
+to the far end of an east partition's pin edge, about 230 um, and is buffered.
+The scan ports are timed in ``shift`` at 10 ns.
+
+SRAMs
+~~~~~
+
+Every SRAM macro has only a typical Liberty view. The constraints derate its
+timing by 10%, as sign-off requires, and the figures below, like every result
+that rests on them, are estimates. The access time of 218 ps becomes 240 ps,
+and the setup of 50 ps becomes 55 ps. Read data is always registered before
+use, which leaves 941 - 240 - 28 = 673 ps for the wire to its register and that
+register's setup. The address, data and enables come straight from registers.
+The views also ask 50 ps of hold at every corner, which the short paths into
+the macros meet at the fast corner with hold buffers.
