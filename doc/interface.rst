@@ -99,9 +99,10 @@ distributor checks every word against these rules:
        counted first, so the word counts twice in that case.
 
 A dropped frame releases the channel buffer and the initial-syndrome
-accumulator that it had started to fill in its core, and it takes no sequence
-number. Word 143 of a dropped frame is never sent to a core, because the
-distributor checks each word's flags before it forwards the word: the next accepted frame gets the number that the dropped one had. It
+accumulator that it had started to fill in its core. Word 143 of a dropped
+frame is never sent to a core, because the distributor checks each word's
+flags before it forwards the word. A dropped frame takes no sequence number, so
+the next accepted frame gets the number that the dropped one had, and it
 produces no output on ``dec_`` or ``fb_``. Instead, the ``framing`` bit of the
 status of the next accepted frame is set, and ``FRAMING_COUNT`` counts every
 dropped frame.
@@ -216,8 +217,8 @@ order; ``fb_status`` identifies each one.
        words).
 
 The fallback buffer holds one frame. A failed frame is given the buffer only
-when the buffer is empty and every older frame has already been drained from
-its core into the output reorder. The status of every frame older than the one
+when the buffer is empty and every older frame has already been granted its
+drain into the output reorder. The status of every frame older than the one
 in the fallback buffer, and of that frame itself, can therefore always reach
 ``dec_``, whatever the receiver does with ``fb_ready``. The receiver may
 therefore hold ``fb_ready`` low until it has seen the ``dec_status`` of the
@@ -409,8 +410,8 @@ handshake that runs continuously:
 4. The register block sees the request low and lowers the acknowledge, and the
    core domain waits for the acknowledge to fall before it starts again.
 
-Both directions pass through two-stage synchronizers. A round takes about six
-``hclk`` cycles. ``STATUS.commit_pending`` is set by a ``COMMIT`` write and by
+Both directions pass through two-stage synchronizers. A round takes about
+eight ``hclk`` and eight ``clk`` cycles, some 30 ns. ``STATUS.commit_pending`` is set by a ``COMMIT`` write and by
 ``hresetn``, and cleared when a transfer that was loaded after that write or
 reset has completed.
 
@@ -459,6 +460,11 @@ Resets
    * - Both
      - As both rows above. The block is ready for frames once the first
        transfer completes.
+
+``rst_n`` must be held low for at least 16 ``clk`` cycles, so that the
+synchronous reset reaches every register behind the synchronizer and the
+partition's own reset register. ``hresetn`` needs one ``hclk`` cycle, as in
+AHB-Lite.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``ch_ready``, ``dec_valid`` and ``fb_valid`` are low while ``rst_n`` or its

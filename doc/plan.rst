@@ -152,8 +152,8 @@ of the iteration.
 
 The writes of column block *j* land at the end of cycle *t* + 3, so a read in
 cycle *t* sees the writes of column blocks up to *j* - 4. Column blocks *j* - 3
-to *j* - 1 are still in the loop, but none of them shares a row block with
-*j*, because sharing blocks are at least 5 apart. No bypass is needed, and the
+to *j* - 1 are still in the loop, but none of them shares a row block with *j*,
+because sharing blocks are at least 5 apart. No bypass is needed, and the
 schedule is exactly the serial one of `Processing order`_. The flip decision
 closes in one cycle from registered inputs, and the path from syndrome read to
 write-back in four.
@@ -261,8 +261,10 @@ The drain is tied to the new frame's column counter and cannot stall. With
      - Free. The core may request the drain of its next frame.
      - Free. The core may offer it for loading.
 
-An idle core, one with no waiting frame, drains on its grant with a counter of
-its own.
+A core with no completely loaded frame drains on its grant with a counter of
+its own. A frame whose load completes while its core has no frame decoding or
+waiting for a grant starts as soon as its word 143 has been taken, with no
+grant.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -290,11 +292,15 @@ sends there until it has seen ``in_free`` low. The frame's words then go out on
 the shared ``in_`` bus with that core's ``in_valid``, one in each cycle in
 which ``ch_`` delivers one.
 
-The first word carries the frame's sequence number, its ``framing`` bit and the
-core-domain configuration on ``cfg_``, all of which the core takes with
+The distributor copies the core-domain configuration in the cycle in which word
+0 is transferred on ``ch_`` and holds that copy with the frame until the frame
+has been handed to a core. Word 0 goes out with the frame's sequence number,
+its ``framing`` bit and that copy on ``cfg_``, all of which the core takes with
 ``in_first``. The sequence number counts accepted frames modulo 256. A dropped
 frame sends ``in_abort`` to its core, keeps its number for the next accepted
-frame, sets that frame's ``framing`` bit and counts one framing error.
+frame, sets that frame's ``framing`` bit and counts one framing error. The
+distributor checks each word's flags before it forwards the word, so word 143
+of a dropped frame never reaches a core.
 
 Output reorder
 ~~~~~~~~~~~~~~
@@ -316,12 +322,14 @@ advance every cycle they fall into opposite phases and collide no more.
 The grant logic stands beside the reorder. Among the requests that the rules
 allow, the oldest frame wins, counted from the oldest frame not yet output. A
 grant is a one-cycle pulse, after which the top ignores that core's request
-until it has seen it low. Only one core drains at a time. A channel-buffer copy
-does not count as a drain, because it writes only the fallback buffer.
+until it has seen it low. The return path serves one grant at a time. It is
+busy from the grant until the last word that the grant asks for has arrived,
+the copy of a failed frame included.
 
-The four cores' drains take 4 x 144 = 576 of every 1,190 cycles, and the
-loading order staggers the cores' frames by at least 144 cycles. In steady
-state no drain waits for another.
+A grant holds the return path for about 4 + 144 = 148 cycles (the round trip of
+the grant and the decision blocks), and the four cores' grants take about 4 x
+148 = 592 of every 1,190 cycles. The loading order staggers the cores' frames
+by at least 144 cycles, and in steady state no grant waits for another.
 
 Fallback buffer
 ~~~~~~~~~~~~~~~
@@ -329,29 +337,32 @@ Fallback buffer
 The buffer holds one failed frame. With ``ret_copy``, the drain's 144 decision
 blocks are written to a ``fakeram_256x64`` at address *j*, and the copy's
 halves are paired into 128-bit words and written to a ``fakeram_256x128`` at
-address
-*j*. The frame leaves on ``fb_`` as 144 channel words followed by 144 decision
-blocks, with the sequence number on the last word, and the buffer is empty once
-the last word has been taken.
+address *j*. Once the whole frame is in, it leaves on ``fb_`` as 144 channel
+words followed by 144 decision blocks, with the sequence number on the last
+word, and the buffer is empty once the last word has been taken.
 
 A failed frame fills the buffer in 144 + 288 = 432 cycles, and ``fb_`` empties
 it in 288 cycles or more. With ``fb_ready`` high, the buffer thus takes a
-failed frame about every 720 cycles, one in about 2.4 frames at the full frame
-rate of one every 1,190 / 4 = 298 cycles. If failures come faster, failed
-frames wait for their grant and the throughput falls. The power-virus run,
-whose frames all fail, therefore turns the fallback off.
+failed frame about every 720 cycles, one in 2.4 frames at the full frame rate
+of one every 1,190 / 4 = 298 cycles, and the throughput holds while no more
+than about two frames in five fail. If failures come faster, failed frames wait
+for their grant and the throughput falls. The power-virus run, whose frames all
+fail, therefore turns the fallback off.
 
 Register block
 ~~~~~~~~~~~~~~
 
 The AHB-Lite slave stands in the west band on ``hclk``. It holds the staged and
-live configuration, ``STATUS`` and the transfer register, which has no reset.
-The core-domain side of the handshake holds the configuration that drives
-``cfg_`` and a flag that marks it valid, which ``rst_n`` clears. Only the
-request and the acknowledge pass through two-stage synchronizers. The
-configuration and the counter snapshot are held stable while they cross, so
-they need none, and their paths are bounded by a maximum delay in the
-constraints.
+live configuration, ``STATUS`` and the register-block side of the handshake.
+That side is reset by ``rst_n`` through a second reset synchronizer on
+``hclk``, because the handshake belongs to the core domain's reset, and
+``hresetn`` leaves it running. Its transfer register and the core side's
+counter snapshot have no reset. The core-domain side of the handshake holds the
+configuration that drives ``cfg_`` and a flag that marks it valid, which
+``rst_n`` clears. Only the request and the acknowledge pass through two-stage
+synchronizers. The configuration and the counter snapshot are held stable while
+they cross, so they need none, and their paths are bounded by a maximum delay
+in the constraints.
 
 The four counters are kept in the core domain in the west band, beside the
 handshake. The output reorder sends one event for each frame that leaves
@@ -404,10 +415,12 @@ workload run prints ``FIGURE throughput_mbps`` *N*, measured over its steady
 state from the times of the DUT's own output, and the limits hold it to at
 least 29,000.
 
-A failed frame with the fallback on occupies its core's return bus for 144 +
-288 = 432 cycles. The core's next frame finishes at least 148 cycles per
-iteration after the start. It waits for the bus only when it runs fewer than
-three iterations (2 x 148 = 296 < 432 < 3 x 148 = 444).
+A failed frame with the fallback on holds the return path for 4 + 144 + 288 =
+436 cycles. The same core's next frame finishes at least 148 cycles per
+iteration after the start, and it waits for the return path only when it runs
+fewer than three iterations (2 x 148 = 296 < 436 < 3 x 148 = 444). The other
+cores' grants wait behind the copy, which the 598 spare cycles of the return
+path absorb (1,190 - 592).
 
 Clocks, resets, modes and test
 ------------------------------
@@ -430,7 +443,8 @@ Clocks, resets, modes and test
      - ``hclk``
      - 2.5 ns
      - 10 ns
-     - Register block. Asynchronous to ``clk``.
+     - Register block and the register-block side of the handshake.
+       Asynchronous to ``clk``.
 
 The uncertainty is 28 ps for setup and 8 ps for hold, and the skew of ``clk``
 is at most 100 ps across the hierarchy. ``clk`` enters on the north edge and
@@ -440,13 +454,14 @@ trunk, and the top's tree is balanced to their insertion delay as their timing
 views give it. ``hclk`` serves only the register block.
 
 The behaviour of each reset is specified in the Resets section of
-:doc:`interface`. ``rst_n`` is asserted asynchronously and released by a
-two-stage synchronizer in the west band. Every other flop has a synchronous
-reset, because ASAP7's scan flops have no asynchronous one, and the
-synchronizer's two flops are the only ones kept off the scan chains. The
-synchronized reset reaches the cores through the boundary registers, two cycles
-after the top, which the configuration transfer after a release outlasts by
-far. ``hresetn`` resets the register block directly.
+:doc:`interface`. ``rst_n`` is asserted asynchronously and released by two
+two-stage synchronizers in the west band, one on ``clk`` for the core domain
+and one on ``hclk`` for the register-block side of the handshake. Every other
+flop has a synchronous reset, because ASAP7's scan flops have no asynchronous
+one, and the synchronizers' four flops are the only ones kept off the scan
+chains. The synchronized reset goes to the cores without a boundary register
+and may pass one more register inside them. ``hresetn`` resets the register
+block directly.
 
 The modes are ``func`` and ``shift``. Scan is full, and no chain mixes clock
 domains or ends on a synchronizer's first stage.
@@ -667,16 +682,17 @@ alternate. M8 runs east to west and reaches the partitions' M5 through stacked
 vias, and the top's own rows through straps in the bands and channels.
 
 The M8 straps over a partition are symmetric about its horizontal centre line,
-with a VDD strap on that line, and the partition's M5 straps are symmetric
-about its vertical centre line with their nets kept. Every orientation of the
-partition then lands the top's vias on the same points. The M8 straps of each
-rail are 10 um apart, VDD and VSS alternating every 5 um. The drop along an M5
-strap between two landings grows with the square of their distance, and the
-0.5% that the review found at 25 um (row 11 of :doc:`design_review`) becomes
-about 0.08% at 10 um, a tenth of the partition's share. The row centres are
-138.24 + 12 = 150.24 um apart, not a whole number of pitches, so the straps of
-each half of the die are aligned to their own row's centre. The two halves are
-0.24 um out of step, which the straps in the horizontal channel absorb.
+with a VDD strap on that line. The partition's M5 straps of each rail are 5.4
+um apart, with VDD on its vertical centre line and VSS halfway between, and
+they are symmetric about that line with their nets kept. Every orientation of
+the partition then lands the top's vias on the same points. The M8 straps of
+each rail are 10 um apart, VDD and VSS alternating every 5 um. The drop along
+an M5 strap between two landings grows with the square of their distance, and
+the 0.5% that the review found at 25 um (row 11 of :doc:`design_review`)
+becomes about 0.08% at 10 um, a tenth of the partition's share. The row centres
+are 138.24 + 12 = 150.24 um apart, not a whole number of pitches, so the straps
+of each half of the die are aligned to their own row's centre. The two halves
+are 0.24 um out of step, which the straps in the horizontal channel absorb.
 
 The partition's supply pins are M5 pads at exactly those landing points, so its
 own IR run is fed only there and counts the drop along its M5 straps. Its grid
@@ -747,15 +763,15 @@ through a build-time copy with the power groups removed and the timing
 unchanged. ``ram_1r1w_128x64`` is written without power groups.
 
 The power-virus run is the bench's ``workload`` run. Its channel words are
-random, which no decoder corrects, so every frame runs to the limit of 8, with
-about a quarter of the lanes expected to flip each cycle. The bench prints the
-measured flip rate. The fallback is off, to keep failed frames from stalling
-the cores. All four cores are busy, ``ch_valid`` and ``dec_ready`` are held
-high, and the pass-through data is inverted every cycle. At a limit of 8 the
-cores set the port rates (48% and 43%), and the ``workload4`` run repeats it at
-a limit of 4. A frame then takes 4 x 148 + 6 = 598 cycles, the input is busy
-576 of them (96%) and the output 512 (86%). Sign-off's power and IR checks are
-run on both, and the higher drop is the one held to the limit.
+random, which no decoder corrects, so every frame runs to the limit of 8 with
+many lanes flipping in every cycle. The bench prints the measured flip rate.
+The fallback is off, to keep failed frames from stalling the cores. All four
+cores are busy, ``ch_valid`` and ``dec_ready`` are held high, and the
+pass-through data is inverted every cycle. At a limit of 8 the cores set the
+port rates (48% and 43%), and the ``workload4`` run repeats it at a limit of 4.
+A frame then takes 4 x 148 + 6 = 598 cycles, the input is busy 576 of them
+(96%) and the output 512 (86%). Sign-off's power and IR checks are run on both,
+and the higher drop is the one held to the limit.
 
 Timing budgets
 --------------
@@ -806,9 +822,9 @@ register beside its pin.
 Partition ports
 ~~~~~~~~~~~~~~~
 
-Every functional partition port is registered on both sides, and each path runs
-from a register on one level to a register on the other in one cycle of 941 ps,
-which the plan divides as follows.
+Every partition port but ``clk``, ``rst_n`` and the scan ports is registered on
+both sides, and each path runs from a register on one level to a register on
+the other in one cycle of 941 ps, which the plan divides as follows.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,146 @@
+Design review
+=============
+
+The plan was worked through concrete cases by readers who had no part in it.
+The table gives each fault that a case could show, with its severity, the fix
+taken in the plan or in :doc:`interface` (or the reason for none) and the run
+or check that covers it. Rows 1 to 12 come from the review of the plan and
+rows 13 to 17 from a second reading of it. The third group holds the review of
+the changes that those fixes made.
+
+In the last column, a name in code type such as ``mixed`` is a run of the
+top-level testbench, started as ``+test=mixed``. Sign-off checks are named as
+the ``signoff`` command names them. The four-state reset simulation and the
+floorplan check are the project's own scripts.
+
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| #   | Severity | Failing case                                   | Fix                                      | Covered by               |
++=====+==========+================================================+==========================================+==========================+
+| **Review of the plan**                                                                                                                |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 1   | High     | Frames 0 and 4 take 8 iterations and the rest  | Frame *n* enters slot *n* mod 4 only     | ``mixed``                |
+|     |          | one. Frame 8 finishes while frame 4 still      | while *n* minus the oldest frame not yet |                          |
+|     |          | decodes, finds slot 0 empty and takes it.      | output is below 4. A core that cannot be |                          |
+|     |          | Frame 4 can then never enter its slot, so      | granted holds no grant.                  |                          |
+|     |          | ``dec_`` stops at frame 4 and every core       |                                          |                          |
+|     |          | stalls behind it.                              |                                          |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 2   | High     | A core holds loaded frame 9, whose syndrome is | A core offers a buffer only when its     | ``backpressure``         |
+|     |          | in the accumulator, and waits for its drain    | accumulator is also empty. The copy and  |                          |
+|     |          | grant. Its old buffer counts as free, so frame | clear come before the first word of the  |                          |
+|     |          | 13 loads into it and adds its syndrome to      | next load.                               |                          |
+|     |          | frame 9's. Frame 9 miscorrects, and frame 13   |                                          |                          |
+|     |          | later starts from a zero syndrome and leaves   |                                          |                          |
+|     |          | as converged with its errors.                  |                                          |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 3   | Medium   | The output reads reorder memory 0 in the cycle | The drain always wins. The output read   | ``drain_phase``          |
+|     |          | in which a drain starts writing it, and the    | yields a cycle and keeps ``dec_valid``   |                          |
+|     |          | two streams then collide every cycle. If the   | high from a two-word prefetch.           |                          |
+|     |          | output wins, the drain falls behind, but it    |                                          |                          |
+|     |          | cannot stall its decision reads and reads      |                                          |                          |
+|     |          | blocks that the next frame has overwritten.    |                                          |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 4   | Medium   | Frames 4 and 5 both fail, and frame 5 reaches  | ``fb_status`` carries the sequence       | ``fallback_order``,      |
+|     |          | ``fb_`` first from an idle core. ``fb_``       | number on the last word. The grant rule  | ``fail``                 |
+|     |          | carried no sequence number, so the min-sum     | of row 17 later put ``fb_`` in input     |                          |
+|     |          | decoder pairs its results with the wrong       | order.                                   |                          |
+|     |          | frames.                                        |                                          |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 5   | High     | ``rst_n`` is held low for 16 cycles while the  | The pass-through stages have no reset,   | ``reset_core``, and the  |
+|     |          | flash write path streams on ``pt_``.           | so the latency stays exactly 2 cycles    | latency assertion of     |
+|     |          | Pass-through stages with a reset drop about 20 | through any reset.                       | every run                |
+|     |          | beats of another block's data, and the bus has |                                          |                          |
+|     |          | no ready to hold them.                         |                                          |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 6   | High     | ``rst_n`` falls after word 69 of a frame.      | Frame boundaries are flagged on ``ch_``, | ``reset_core``,          |
+|     |          | After the release the sender goes on with word | and after a reset words are discarded    | ``framing``              |
+|     |          | 70, which becomes word 0 of a new frame, and   | until a frame boundary. A malformed      |                          |
+|     |          | every later frame stays misaligned.            | frame is dropped and counted. Row 14     |                          |
+|     |          |                                                | changed the flag.                        |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 7   | High     | AHB-Lite releases ``hresetn`` synchronously    | ``hresetn`` is synchronous to ``hclk``   | ``reset_fabric``,        |
+|     |          | and a write follows in the next cycle. A       | and resets the register block directly.  | ``reset_core``           |
+|     |          | two-stage reset synchronizer keeps the         |                                          |                          |
+|     |          | register block in reset for that access, which |                                          |                          |
+|     |          | completes with OKAY and is lost.               |                                          |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 8   | Medium   | Gate-level simulation starts from a random     | The clock-gate wrapper forces its enable | Sign-off ``gatesim``,    |
+|     |          | state. A clock gate that is closed during      | while its domain's reset is asserted.    | the four-state reset     |
+|     |          | reset leaves the flip-vector registers random, |                                          | simulation               |
+|     |          | and the first frame XORs them into the         |                                          |                          |
+|     |          | syndrome. In four-state simulation they stay   |                                          |                          |
+|     |          | unknown.                                       |                                          |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 9   | Medium   | A limit write lands between the start of frame | Staged registers become live together on | ``config``,              |
+|     |          | 10 (on an idle core) and that of frame 9       | ``COMMIT``. A frame takes its            | ``reset_fabric``         |
+|     |          | (waiting behind a long frame), so the later    | configuration with its first word. The   |                          |
+|     |          | frame decodes with the old value. A two-word   | transfer register loads only while the   |                          |
+|     |          | threshold update can be seen half done, and a  | handshake is idle and has no reset.      |                          |
+|     |          | fabric reset during a transfer changes the     |                                          |                          |
+|     |          | data under the core's capture.                 |                                          |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 10  | High     | Frames that converge in the eighth iteration   | The power virus decodes random frames to | ``workload``,            |
+|     |          | flip under 0.5% of the lane decisions, while   | the limit of 8 with the fallback off and | ``workload4``, sign-off  |
+|     |          | random frames flip about 25% a cycle. The      | prints its flip rate. A second run at a  | ``power`` and ``ir`` on  |
+|     |          | planned power virus understated the switching  | limit of 4 keeps both ports near full    | both                     |
+|     |          | of the hottest units by 2.5 to 60 times, and   | rate, and the drop of both is held to    |                          |
+|     |          | at a limit of 8 the ports ran at 48% and 43%.  | the limit.                               |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 11  | Medium   | The partition's supply pins were M5 straps     | The top's M8 over a partition is         | Sign-off ``ir`` of       |
+|     |          | across the block, which its own IR run fed as  | symmetric about its centre, and the      | ``mussel_core`` fed at   |
+|     |          | ideal sources, while the top reached them only | partition's supply pins are M5 pads at   | the pads, the floorplan  |
+|     |          | at its via landings. The drop along a strap    | the landing points, so its own run       | check                    |
+|     |          | between landings (0.5% at 25 um, 1.9% at 50 um | counts the strap drop.                   |                          |
+|     |          | over a channel buffer) fell in neither level's |                                          |                          |
+|     |          | share.                                         |                                          |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 12  | Low      | The Liberty views of the kit's fakerams carry  | Sign-off reads the kit's fakerams        | Sign-off ``power``,      |
+|     |          | about 3 mW of clock-pin power, so a 256x128    | through a build-time copy of their       | per-macro figures        |
+|     |          | would count 6.9 mW and a 256x64 5.9 mW against | Liberty without power groups, with the   |                          |
+|     |          | the specification's 4 and 3.                   | timing unchanged.                        |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| **Second reading of the plan**                                                                                                        |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 13  | High     | A frame opens on core 0 and ``ch_last`` comes  | A dropped frame sends ``in_abort``,      | ``framing``              |
+|     |          | on word 50. The frame is dropped but never     | which empties its buffer and             |                          |
+|     |          | starts, so the accumulator is never cleared    | accumulator. It takes no sequence        |                          |
+|     |          | and core 0 never offers a buffer again. The    | number, and the next accepted frame      |                          |
+|     |          | dropped frame also held a sequence number, so  | carries ``framing`` = 1.                 |                          |
+|     |          | the reorder waits for it and ``dec_`` stops    |                                          |                          |
+|     |          | after one error.                               |                                          |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 14  | High     | At power-up the controller sends frame 0 from  | A new input ``ch_first`` marks word 0.   | ``reset_core``,          |
+|     |          | word 0. The distributor discards words through | After a reset words are discarded only   | ``framing``              |
+|     |          | the first ``ch_last``, so the whole frame is   | until the first one with ``ch_first``.   |                          |
+|     |          | accepted and lost with no status or error. The |                                          |                          |
+|     |          | same happens whenever a reset falls between    |                                          |                          |
+|     |          | frames.                                        |                                          |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 15  | Medium   | A core reset returns the core-domain           | After a core reset ``ch_ready`` stays    | ``reset_core``,          |
+|     |          | configuration to its reset values, and a frame | low until a transfer begun after the     | ``config``               |
+|     |          | accepted two cycles after the release decodes  | release has completed.                   |                          |
+|     |          | with them while the registers read back the    | ``STATUS.commit_pending`` shows that a   |                          |
+|     |          | programmed values. A frame sent right after a  | commit is still crossing.                |                          |
+|     |          | commit may also use the old settings, and      |                                          |                          |
+|     |          | software cannot tell when the change has       |                                          |                          |
+|     |          | arrived.                                       |                                          |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 16  | High     | A core holds failed frame P and loaded frame   | A core requests its next drain only      | ``drain_phase``          |
+|     |          | Q. P's decisions use the return bus for 144    | after its copy has left the return bus.  |                          |
+|     |          | cycles after the grant and its channel words   |                                          |                          |
+|     |          | for the next 288. Q converges in one iteration |                                          |                          |
+|     |          | and is granted at about cycle 150, and its     |                                          |                          |
+|     |          | drain, which cannot stall, collides with P's   |                                          |                          |
+|     |          | copy.                                          |                                          |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 17  | High     | Frame 5 fails first and fills the only         | A failed frame is granted the fallback   | ``fallback_order``       |
+|     |          | fallback buffer. Frame 4 then fails and cannot | buffer only when every older frame has   |                          |
+|     |          | drain until the buffer is free, and ``dec_``,  | been granted its drain.                  |                          |
+|     |          | in input order, waits for it. A controller     |                                          |                          |
+|     |          | that raises ``fb_ready`` only after it has     |                                          |                          |
+|     |          | seen frame 5 fail on ``dec_`` never sees it,   |                                          |                          |
+|     |          | and the decoder hangs.                         |                                          |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| **Review of the changes**                                                                                                             |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+
