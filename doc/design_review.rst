@@ -145,10 +145,11 @@ floorplan check are the project's own scripts.
 +-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
 | 18  | High     | After a fabric reset the register block waited | The handshake's register-block side is   | ``reset_fabric``,        |
 |     |          | for the core's request to fall, while the core | reset by ``rst_n`` through a reset       | ``reset_core``           |
-|     |          | waited for the acknowledge before lowering it. | synchronizer on hclk, not by             |                          |
+|     |          | waited for the acknowledge before lowering it. | synchronizer on ``hclk``, not by         |                          |
 |     |          | A fabric reset during a request, or ``rst_n``  | ``hresetn``, and the wait rule is gone.  |                          |
 |     |          | released before ``hresetn``, left the          |                                          |                          |
-|     |          | handshake locked and ch_ready low for good.    |                                          |                          |
+|     |          | handshake locked and ``ch_ready`` low for      |                                          |                          |
+|     |          | good.                                          |                                          |                          |
 +-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
 | 19  | Medium   | A short ``rst_n`` pulse left the register      | Both sides of the handshake follow       | ``reset_core``           |
 |     |          | block's acknowledge high, and the core took    | ``rst_n``, and after a reset the core    |                          |
@@ -156,16 +157,17 @@ floorplan check are the project's own scripts.
 |     |          | first frame decoded with the old               | acknowledge is low.                      |                          |
 |     |          | configuration.                                 |                                          |                          |
 +-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
-| 20  | Medium   | After ``hresetn``, STATUS read 0 while the     | ``commit_pending`` is set by hresetn and | ``reset_fabric``         |
-|     |          | core domain still held the programmed          | cleared by the first transfer loaded     |                          |
+| 20  | Medium   | After ``hresetn``, ``STATUS`` read 0 while the | ``commit_pending`` is set by ``hresetn`` | ``reset_fabric``         |
+|     |          | core domain still held the programmed          | and cleared by the first transfer loaded |                          |
 |     |          | configuration until the next transfer.         | after it.                                |                          |
 +-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
-| 21  | Medium   | A read of STATUS right after a COMMIT write    | A read returns the register after every  | ``config``               |
-|     |          | could return the value before the write, so    | earlier write, the one just before       |                          |
-|     |          | software sent a frame with the old settings.   | included.                                |                          |
+| 21  | Medium   | A read of ``STATUS`` right after a ``COMMIT``  | A read returns the register after every  | ``config``               |
+|     |          | write could return the value before the write, | earlier write, the one just before       |                          |
+|     |          | so software sent a frame with the old          | included.                                |                          |
+|     |          | settings.                                      |                                          |                          |
 +-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
 | 22  | Medium   | A word with both ``ch_first`` and ``ch_last``  | Such a word is a one-word frame, dropped | ``framing``              |
-|     |          | had two conflicting outcomes, so the framing   | and counted; an open frame is dropped    |                          |
+|     |          | had two conflicting outcomes, so the framing   | and counted. An open frame is dropped    |                          |
 |     |          | count could not be predicted.                  | and counted first.                       |                          |
 +-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
 | 23  | Medium   | A frame whose word 143 lacked ``ch_last``      | The distributor checks the flags before  | ``framing``              |
@@ -174,9 +176,9 @@ floorplan check are the project's own scripts.
 |     |          | with one sequence number.                      |                                          |                          |
 +-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
 | 24  | Medium   | While word 0 waited in the input register for  | A frame takes its configuration when     | ``config``               |
-|     |          | a free core, a commit could reach the core     | word 0 is transferred on ch_, and the    |                          |
-|     |          | domain, and the configuration a frame took     | distributor holds that copy with the     |                          |
-|     |          | depended on the reading of 'accepted'.         | frame.                                   |                          |
+|     |          | a free core, a commit could reach the core     | word 0 is transferred on ``ch_``, and    |                          |
+|     |          | domain, and the configuration a frame took was | the distributor holds that copy with the |                          |
+|     |          | not defined.                                   | frame.                                   |                          |
 +-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
 | 25  | Medium   | A failed frame holds the return path for 436   | The power virus runs with the fallback   | ``workload``, ``fail``   |
 |     |          | cycles and the fallback buffer for about 720,  | off, as planned. The sustainable failure |                          |
@@ -188,20 +190,20 @@ floorplan check are the project's own scripts.
 |     |          | while the register block could be capturing    | only when the core raises its request.   | ``crossings``            |
 |     |          | it.                                            |                                          |                          |
 +-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
-| 27  | Low      | clk, ``rst_n`` and the scan ports cannot be    | These ports are exempt from the          | scan-shift simulation,   |
-|     |          | registered at the partition boundary; a        | boundary-register rule.                  | four-state reset         |
-|     |          | registered scan_en would break shift.          |                                          | simulation               |
+| 27  | Low      | ``clk``, ``rst_n`` and the scan ports cannot   | These ports are exempt from the          | scan-shift simulation,   |
+|     |          | be registered at the partition boundary, and a | boundary-register rule.                  | four-state reset         |
+|     |          | registered ``scan_en`` would break shift.      |                                          | simulation               |
 +-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
-| 28  | Low      | 'No other core is draining' allowed a second   | The return path is busy from a grant     | ``drain_phase``,         |
-|     |          | grant to a core whose request was still seen   | until its last word, and a core's        | ``mixed``                |
-|     |          | high, or to another core in the gap before the | request is ignored until it has been     |                          |
-|     |          | first word.                                    | seen low.                                |                          |
+| 28  | Low      | The grant rule allowed a second grant to a     | The return path is busy from a grant     | ``drain_phase``,         |
+|     |          | core whose request was still seen high, or to  | until its last word, and a core's        | ``mixed``                |
+|     |          | another core in the gap before the first word. | request is ignored until it has been     |                          |
+|     |          |                                                | seen low.                                |                          |
 +-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
-| 29  | Low      | The statement that failed frames may leave fb_ | fb_ is specified in input order.         | ``fallback_order``       |
-|     |          | out of order no longer held once the fallback  |                                          |                          |
-|     |          | grant waits for older frames.                  |                                          |                          |
+| 29  | Low      | The statement that failed frames may leave     | ``fb_`` is specified in input order.     | ``fallback_order``       |
+|     |          | ``fb_`` out of order no longer held once the   |                                          |                          |
+|     |          | fallback grant waits for older frames.         |                                          |                          |
 +-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
-| 30  | Low      | A receiver that waits for fb_ before raising   | The rule is stated: fb_ready may wait    | ``fallback_order``       |
-|     |          | dec_ready deadlocks when the reorder is full   | for dec_, never the reverse.             |                          |
-|     |          | and a younger frame fails.                     |                                          |                          |
+| 30  | Low      | A receiver that waits for ``fb_`` before       | The rule is stated: ``fb_ready`` may     | ``fallback_order``       |
+|     |          | raising ``dec_ready`` deadlocks when the       | wait for ``dec_``, never the reverse.    |                          |
+|     |          | reorder is full and a younger frame fails.     |                                          |                          |
 +-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
