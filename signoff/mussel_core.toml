@@ -31,3 +31,23 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained by location after placement"
+
+# the partition's port budget: 941 ps less 28 ps uncertainty and 100 ps of skew across the hierarchy, shared equally, leaves 507 ps outside each port (doc/plan.rst, Timing budgets)
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.507]
+output_ns = [0.0, 0.507]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10

@@ -48,3 +48,77 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "the core reset is asserted asynchronously and released through two-stage synchronizers on clk and hclk"
+
+# ports that the limits leave open: clocks and resets, scan in both modes, and the functional ports in shift
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "hclk"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "rst_n"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "hresetn"
+input_ns = [0.0, 1.25]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "ch_*"
+modes = ["shift"]
+input_ns = [0.0, 0.423]
+output_ns = [0.0, 0.423]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "dec_*"
+modes = ["shift"]
+input_ns = [0.0, 0.376]
+output_ns = [0.0, 0.376]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "fb_*"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "pt_*"
+modes = ["shift"]
+input_ns = [0.0, 0.517]
+output_ns = [0.0, 0.517]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 1.25]
+output_ns = [0.0, 1.25]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10

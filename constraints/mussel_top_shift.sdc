@@ -1,0 +1,4 @@
+set sdc_mode shift
+set clk_period 10000
+set hclk_period 10000
+source [file join [file dirname [info script]] mussel_top.sdc]
