@@ -4,7 +4,7 @@ Integration
 ``mussel_top`` is a hardened block in ASAP7 that decodes four frames at a
 time in four copies of the ``mussel_core`` partition. It has one supply, two
 clocks (``clk`` and ``hclk``) and a scan mode, and its outline is about
-256 x 307 um (see :doc:`plan`, Floorplan). Its behaviour at the ports and
+269.7 x 323.7 um (see :doc:`plan`, Floorplan). Its behaviour at the ports and
 registers is specified in :doc:`interface`.
 
 Views

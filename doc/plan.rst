@@ -529,15 +529,21 @@ of the kit's ``fakeram7_128x64``.
      - 2
      - 0
 
-A core's macros take 2 x 1,404.5 + 2 x 361.2 = 3,531 um\ :sup:`2`. The cell
-area is the plan's estimate, to be replaced by the first synthesis. A core has
-about 3,500 flops, which as scan flops (1.35 x 0.27 um) take about 1,280
-um\ :sup:`2`, and some 22,500 other cells at about 0.08 um\ :sup:`2` each, for
-about 3,100 um\ :sup:`2` of cells in all. At 48% utilization, counted as cells,
-taps and macros over the core area, the core needs (3,100 + 3,531) / 0.48 =
-13,800 um\ :sup:`2`, which at 1.4:1 is 99 x 139 um. The floorplan snaps this to
-98.928 x 138.24 um, 1,832 sites by 512 rows (48.5%), and the outline is sized
-again from the synthesized netlist.
+A core's macros take 2 x 1,404.5 + 2 x 361.2 = 3,531 um\ :sup:`2`. The plan
+estimated about 3,100 um\ :sup:`2` of cells. The first synthesis gave 3,250
+um\ :sup:`2` (23,370 cells, 4,160 flops; see ``runs/``). The scan swap adds
+0.073 um\ :sup:`2` to each flop, and port buffers and the placer's repair bring
+the placed cells to 3,898 um\ :sup:`2`, with 52 um\ :sup:`2` of taps. At 48%,
+counted as cells, taps and macros over the core, the core then needs (3,898 +
+52 + 3,531) / 0.48 = 15,590 um\ :sup:`2`, about 105.5 x 147.6 um at 1.4:1.
+
+The outline is 105.84 x 148.23 um: 245 steps of 0.432 um, a multiple of both
+the site and the M5 pitch, by 549 rows. The height is set by the top's grid:
+the partition rows of the top must stand a whole number of landing pitches
+apart, and 148.23 + 11.77 = 160 um is 16 pitches of 10 um with a channel under
+12 um. The rows stop one row short of the north and south edges and the core
+two sites short of the west and east edges, so that no rail reaches the
+boundary. The placed partition fills 48.0% of its 15,600 um\ :sup:`2` core.
 
 The two channel buffers stand against the west and east edges with their pins
 facing inward, the west one mirrored (MY) because the macro's pins are on its
@@ -583,14 +589,15 @@ every clock pin lies at the centre crossing.
      - Derivation
      - Value
    * - Width
-     - 15 (west band) + 98.9 + 12 (vertical channel) + 98.9 + 31 (east band)
-     - 256 um
+     - 15 (west band) + 105.84 + 11.976 (vertical channel) + 105.84 + 31 (east
+       band), on the site grid
+     - 269.676 um
    * - Height
-     - 1.2 x 256
-     - 307 um
+     - 1.2 x 269.676, on the row grid
+     - 323.73 um
    * - Rows and channel
-     - 138.2 + 12 + 138.2
-     - 288.5 um, leaving about 9 um at the north and south edges
+     - 148.23 + 11.77 + 148.23
+     - 308.23 um, leaving about 7.7 um at the north and south edges
 
 The west band holds the input distributor, the register block, the reset
 synchronizer and the core-domain configuration and counters. The east band is
@@ -598,7 +605,7 @@ synchronizer and the core-domain configuration and counters. The east band is
 about 12 um for the output reorder, the grant logic and the fallback buffer.
 The four top SRAMs stand against the east edge with their pins facing west, the
 two reorder memories nearest the horizontal channel. Their stack is 3 x 42.0 +
-84.0 = 210 um of the 307 um edge. The macros block M1 to M4 only, so the
+84.0 = 210 um of the 323.7 um edge. The macros block M1 to M4 only, so the
 ``dec_`` and ``fb_`` pins of the east edge are reached over them on M6.
 
 The top's boundary registers for the partition ports stand with their units in
@@ -674,8 +681,9 @@ Power grid and IR drop
 ----------------------
 
 Bumps stand at 50 um pitch over the whole die, alternating VDD and VSS along
-each row and column. On 256 x 307 um that is 5 x 6 = 30 bump sites, 15 for each
-rail. They feed M9, and each bump is a feed point of sign-off's IR analysis. M8
+each row and column. On 269.676 x 323.73 um that is 5 x 6 = 30 bump sites, 15 for
+each rail, at x = 34.838 + 50 *i* and y = 36.865 + 50 *j* um, VDD where *i* +
+*j* is even. They feed M9, and each bump is a feed point of sign-off's IR analysis. M8
 and M9 carry the top's mesh and nothing else. M9 runs north to south under the
 bump columns, with a VDD and a VSS strap at each column because its bumps
 alternate. M8 runs east to west and reaches the partitions' M5 through stacked
@@ -690,9 +698,15 @@ each rail are 10 um apart, VDD and VSS alternating every 5 um. The drop along
 an M5 strap between two landings grows with the square of their distance, and
 the 0.5% that the review found at 25 um (row 11 of :doc:`design_review`)
 becomes about 0.08% at 10 um, a tenth of the partition's share. The row centres
-are 138.24 + 12 = 150.24 um apart, not a whole number of pitches, so the straps
-of each half of the die are aligned to their own row's centre. The two halves
-are 0.24 um out of step, which the straps in the horizontal channel absorb.
+are 148.23 + 11.77 = 160 um apart, 16 pitches, so one strap pattern serves all
+four copies, and the floorplan check tests that the stacked vias land on every
+pad of every copy.
+
+M9 runs north to south with the same 10 um pitch and 1.6 um straps. Each bump
+column has a VDD strap 2.5 um west and a VSS strap 2.5 um east of it, so a
+16 um bump pad covers a full strap of its own net whichever net the bump
+carries. The partition's M5 straps are 0.216 um wide and its pads one strap
+wide and 1.6 um tall, 285 for VDD and 260 for VSS.
 
 The partition's supply pins are M5 pads at exactly those landing points, so its
 own IR run is fed only there and counts the drop along its M5 straps. Its grid

@@ -1,0 +1,96 @@
+# layout of mussel_core and mussel_top through placement
+
+LAYOUT_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+LAYOUT_BUILD := $(LAYOUT_HOME)/build
+LAYOUT_THREADS ?= 4
+PNR ?= openroad
+DRAW ?= openroad
+
+layout_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(LAYOUT_HOME)/flow/$(1)/config.mk WORK_HOME=$(LAYOUT_BUILD)/$(1) \
+  NUM_CORES=$(LAYOUT_THREADS) OPENROAD_EXE=$(shell command -v $(PNR))
+
+CORE_RESULTS := $(LAYOUT_BUILD)/mussel_core/results/asap7/mussel_core/base
+TOP_RESULTS := $(LAYOUT_BUILD)/mussel_top/results/asap7/mussel_top/base
+CORE_SCRIPTS := $(wildcard $(LAYOUT_HOME)/flow/scripts/core_*.tcl $(LAYOUT_HOME)/flow/scripts/scan_*.tcl)
+TOP_SCRIPTS := $(wildcard $(LAYOUT_HOME)/flow/scripts/top_*.tcl $(LAYOUT_HOME)/flow/scripts/scan_*.tcl)
+
+# The synthesized netlist and the flow's constraints enter the flow as the
+# results of its own synthesis, which therefore never runs. Each later stage
+# starts from the database that the one before saved.
+define layout_stages
+$(2)/1_synth.odb: build/$(1)/synth/synth.v flow/$(1)/flow.sdc constraints/$(1).sdc constraints/$(1)_func.sdc flow/$(1)/config.mk $(3)
+	mkdir -p $(2)
+	cp build/$(1)/synth/synth.v $(2)/1_2_yosys.v
+	cp flow/$(1)/flow.sdc $(2)/1_2_yosys.sdc
+	$$(call layout_flow,$(1)) do-1_synth
+
+$(2)/2_floorplan.odb: $(2)/1_synth.odb $(4)
+	$$(call layout_flow,$(1)) do-floorplan
+
+$(2)/3_3_place_gp.odb: $(2)/2_floorplan.odb
+	$$(call layout_flow,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(2)/3_place.odb: $(2)/3_3_place_gp.odb
+	$$(call layout_flow,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+endef
+
+$(eval $(call layout_stages,mussel_core,$(CORE_RESULTS),,$(CORE_SCRIPTS)))
+
+# the placed partition's abstract and timing models, which the top is placed with
+PARTITION_VIEWS := $(LAYOUT_BUILD)/mussel_core/abstract
+PARTITION_VIEW_FILES := $(PARTITION_VIEWS)/mussel_core.lef $(PARTITION_VIEWS)/mussel_core_slow.lib $(PARTITION_VIEWS)/mussel_core_fast.lib
+
+$(PARTITION_VIEW_FILES) &: $(CORE_RESULTS)/3_place.odb $(LAYOUT_HOME)/flow/scripts/partition_views.tcl
+	grep -v '^set_driving_cell' $(CORE_RESULTS)/3_place.sdc > $(CORE_RESULTS)/views.sdc
+	$(call layout_flow,mussel_core) run RUN_SCRIPT=$(LAYOUT_HOME)/flow/scripts/partition_views.tcl \
+	  RUN_LOG_NAME_STEM=views_slow CORNERS=slow PARTITION_VIEWS=$(PARTITION_VIEWS)
+	$(call layout_flow,mussel_core) run RUN_SCRIPT=$(LAYOUT_HOME)/flow/scripts/partition_views.tcl \
+	  RUN_LOG_NAME_STEM=views_fast CORNERS=fast PARTITION_VIEWS=$(PARTITION_VIEWS)
+
+$(eval $(call layout_stages,mussel_top,$(TOP_RESULTS),$(PARTITION_VIEW_FILES),$(TOP_SCRIPTS)))
+
+ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
+CORE_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(ASAP7_LEF)/fakeram_256x128.lef $(LAYOUT_HOME)/macros/ram_1r1w_128x64.lef
+TOP_LEFS := $(CORE_LEFS) $(ASAP7_LEF)/fakeram_256x64.lef $(PARTITION_VIEWS)/mussel_core.lef
+
+# OpenROAD reads the router's databases only as DEF
+$(CORE_RESULTS)/%.def: $(CORE_RESULTS)/%.odb
+	ODB_FILE=$< DEF_FILE=$@ $(PNR) -no_init -exit $(FLOW_HOME)/scripts/write_def.tcl
+$(TOP_RESULTS)/%.def: $(TOP_RESULTS)/%.odb
+	ODB_FILE=$< DEF_FILE=$@ $(PNR) -no_init -exit $(FLOW_HOME)/scripts/write_def.tcl
+
+# floorplan and scan targets; CI holds the partition to them after global placement
+.PHONY: check-core-floorplan check-top-floorplan
+check-core-floorplan: $(CORE_RESULTS)/3_3_place_gp.def
+	python3 $(LAYOUT_HOME)/scripts/check_floorplan.py mussel_core $< $(LAYOUT_HOME)/flow/mussel_core/config.mk $(CORE_LEFS)
+check-top-floorplan: $(TOP_RESULTS)/3_place.def
+	python3 $(LAYOUT_HOME)/scripts/check_floorplan.py mussel_top $< $(LAYOUT_HOME)/flow/mussel_top/config.mk $(TOP_LEFS)
+
+# pictures of the placed levels
+draw = LEFS="$(1)" DEF=$(2) PICTURE=$(3) PICTURE_WIDTH=$(4) QT_QPA_PLATFORM=offscreen \
+  $(DRAW) -no_init -gui -exit $(LAYOUT_HOME)/flow/scripts/picture.tcl > $(basename $(3)).log 2>&1
+
+runs/mussel_core_placed.png: $(CORE_RESULTS)/3_place.def $(LAYOUT_HOME)/flow/scripts/picture.tcl
+	$(call draw,$(CORE_LEFS),$<,$(LAYOUT_BUILD)/mussel_core/placed.png,900)
+	cp $(LAYOUT_BUILD)/mussel_core/placed.png $@
+
+runs/mussel_top_placed.png: $(TOP_RESULTS)/3_place.def $(LAYOUT_HOME)/flow/scripts/picture.tcl
+	$(call draw,$(TOP_LEFS),$<,$(LAYOUT_BUILD)/mussel_top/placed.png,1200)
+	cp $(LAYOUT_BUILD)/mussel_top/placed.png $@
+
+runs/mussel_top_small.png: $(TOP_RESULTS)/3_place.def $(LAYOUT_HOME)/flow/scripts/picture.tcl
+	$(call draw,$(TOP_LEFS),$<,$(LAYOUT_BUILD)/mussel_top/small.png,360)
+	cp $(LAYOUT_BUILD)/mussel_top/small.png $@
+
+.PHONY: layout-pictures
+layout-pictures: runs/mussel_core_placed.png runs/mussel_top_placed.png runs/mussel_top_small.png
+
+.PHONY: core-floorplan core-global-place core-place core-views top-floorplan top-place
+core-floorplan: $(CORE_RESULTS)/2_floorplan.def
+core-global-place: $(CORE_RESULTS)/3_3_place_gp.def
+core-place: $(CORE_RESULTS)/3_place.def
+core-views: $(PARTITION_VIEW_FILES)
+top-floorplan: $(TOP_RESULTS)/2_floorplan.def
+top-place: $(TOP_RESULTS)/3_place.def

@@ -1,0 +1,62 @@
+export MUSSEL_HOME ?= $(abspath $(dir $(DESIGN_CONFIG))../..)
+export MUSSEL_BUILD ?= $(MUSSEL_HOME)/build
+
+export PLATFORM = asap7
+export DESIGN_NAME = mussel_top
+export DESIGN_NICKNAME = mussel_top
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES = $(MUSSEL_BUILD)/mussel_top/synth/synth.v
+export SDC_FILE = $(MUSSEL_HOME)/flow/mussel_top/flow.sdc
+
+# libraries, with the placed partition's abstract
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export PARTITION_VIEWS = $(MUSSEL_BUILD)/mussel_core/abstract
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PARTITION_VIEWS)/mussel_core_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PARTITION_VIEWS)/mussel_core_fast.lib
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PARTITION_VIEWS)/mussel_core.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# floorplan: 4,994 sites by 1,199 rows, 1.2:1 tall, which leaves a band of
+# about 31 um east of the partitions for the output units and the SRAMs
+export DIE_AREA = 0 0 269.676 323.73
+export CORE_AREA = 0.108 0.27 269.568 323.46
+export WEST_BAND = 15.0
+export CHANNEL_WIDTH = 12.0
+export FENCE_DENSITY = 0.5
+export MACRO_PLACEMENT_TCL = $(MUSSEL_HOME)/flow/scripts/top_macros.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 0.54
+export IO_CONSTRAINTS = $(MUSSEL_HOME)/flow/scripts/top_pins.tcl
+export IO_PLACER_H = M6
+export IO_PLACER_V = M7
+export POST_FLOORPLAN_TCL = $(MUSSEL_HOME)/flow/scripts/scan_swap.tcl
+
+# power grid
+export PDN_TCL = $(MUSSEL_HOME)/flow/scripts/top_pdn.tcl
+export POST_PDN_TCL = $(MUSSEL_HOME)/flow/scripts/top_supply_pins.tcl
+export M5_STRAP_WIDTH = 0.216
+export M5_STRAP_PITCH = 5.4
+export LANDING_PITCH = 10.0
+export LANDING_HEIGHT = 1.6
+export BUMP_PITCH = 50.0
+export BUMP_PAD = 16.0
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(MUSSEL_HOME)/flow/scripts/scan_stitch.tcl
+export SCAN_CHAINS = clk {32 33 34 35 36 37 38} hclk {39}
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
