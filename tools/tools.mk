@@ -30,53 +30,89 @@ RTL_mussel_top := $(RTL_mussel_core) $(sort $(wildcard rtl/top/*.sv))
 .SECONDEXPANSION:
 
 # synthesis
-build/%/synth/synth.v: tools/synth.tcl constraints/%.sdc constraints/%_func.sdc $$(RTL_$$*) $$(MACRO_LIBS_$$*)
+STAMP_FILES_synth_mussel_core = tools/synth.tcl constraints/mussel_core.sdc constraints/mussel_core_func.sdc \
+  $(RTL_mussel_core) $(MACRO_LIBS_mussel_core)
+STAMP_FILES_synth_mussel_top = tools/synth.tcl constraints/mussel_top.sdc constraints/mussel_top_func.sdc \
+  $(RTL_mussel_top) $(MACRO_LIBS_mussel_top)
+
+# The same inputs give the same netlist byte for byte, so an unchanged netlist
+# keeps its date and the layout after it stands.
+build/%/synth/synth.v: $$(STAMPS)/synth_$$*.sha
+	rm -rf build/$*/synth.new
+	mkdir -p build/$*/synth.new
+	$(SYNTH) --run-record build/$*/synth.new/run.json tools/synth.tcl $* build/$*/synth.new > build/$*/synth.new/synth.log 2>&1 \
+	  || { tail -20 build/$*/synth.new/synth.log; exit 1; }
+	grep -E '^(Warning|Error|Note: \[FLOW-04)' build/$*/synth.new/synth.log || true
+	if cmp -s build/$*/synth.new/synth.v build/$*/synth/synth.v; then touch -r build/$*/synth/synth.v build/$*/synth.new/synth.v; fi
 	rm -rf build/$*/synth
-	mkdir -p build/$*/synth
-	$(SYNTH) --run-record build/$*/synth/run.json tools/synth.tcl $* build/$*/synth > build/$*/synth/synth.log 2>&1 \
-	  || { tail -20 build/$*/synth/synth.log; exit 1; }
-	grep -E '^(Warning|Error|Note: \[FLOW-04)' build/$*/synth/synth.log || true
+	mv build/$*/synth.new build/$*/synth
 
 .PHONY: synth-core synth-top
 synth-core: build/mussel_core/synth/synth.v
 synth-top: build/mussel_top/synth/synth.v
 
-# equivalence of the synthesized partition with its RTL
-# The checker refuses links and inputs in its own folder, so it runs in the
-# real build folder with its inputs one level down. Scan outputs are taken off
-# both sides because layout stitches the chains, and scan_en is held low.
+# equivalence with the RTL
+# The checker refuses links and inputs in its own folder, so each check runs
+# in the real build folder with its inputs one level down. Scan outputs are
+# taken off both sides because layout stitches the chains, and scan_en is held
+# low. Only exit 0 passes, so an undecided check fails the build.
+drop_scan_out = sed -e '1,/);/{s/,[[:space:]]*scan_out\b//;s/\bscan_out[[:space:]]*,[[:space:]]*//}' \
+  -e 's/^\([[:space:]]*\)output\(.*[[:space:]]scan_out;\)/\1wire\2/' $(1) > $(2)
+
+define equiv_check
+$(SYNTH) ref --top $(1) $(addprefix --lib ,$(ASAP7_SLOW_LIBS) $(MACRO_LIBS_$(1))) --remove-port scan_out \
+  --findings $(2)/in/findings.txt -o $(2)/in/reference.v $(RTL_$(1)) > $(2)/reference.log 2>&1
+cp -r build/$(1)/synth/stages $(2)/in/stages
+printf '%s\n' \
+  "input_paths:" \
+  "  - ['in/reference.v', 'in/reference.v.boxes']" \
+  "  - ['in/$(3)', 'in/reference.v.boxes']" \
+  "verilog_design1_top: '$(1)'" \
+  "verilog_design2_top: '$(1)'" \
+  "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(ASAP7_SLOW_LIBS) $(abspath $(MACRO_LIBS_$(1)))))]" \
+  "mode: replace" \
+  "golden_x: free" \
+  "coarse_cells: true" \
+  "clock: ['clk']" \
+  "constants: {scan_en: 0}" \
+  "hints: ['in/stages']" \
+  "threads: $(EQUIV_THREADS)" \
+  "budget_wall_s: 3600" \
+  "report_json: report.json" \
+  > $(2)/job.yaml
+cd $(2) && /usr/bin/time -o time.txt -f '%e s' $(EQUIV) --config job.yaml > equiv.log 2>&1; \
+  status=$$?; tail -3 equiv.log; echo "exit $$status after $$(tail -1 time.txt)"; \
+  test $$status -eq 0 && grep -h 'Verdict: EQUIVALENT' equiv.log > result.txt
+endef
+
+# synthesized partition
 EQUIV_DIR = $(realpath build)/$*/equiv
 build/%/equiv/result.txt: build/%/synth/synth.v
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
-	$(SYNTH) ref --top $* $(addprefix --lib ,$(ASAP7_SLOW_LIBS) $(MACRO_LIBS_$*)) --remove-port scan_out \
-	  --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/reference.v $(RTL_$*) > $(EQUIV_DIR)/reference.log 2>&1
-	sed -e '1,/);/{s/,[[:space:]]*scan_out\b//;s/\bscan_out[[:space:]]*,[[:space:]]*//}' \
-	  -e 's/^\([[:space:]]*\)output\(.*[[:space:]]scan_out;\)/\1wire\2/' build/$*/synth/synth.v > $(EQUIV_DIR)/in/synth.v
-	cp -r build/$*/synth/stages $(EQUIV_DIR)/in/stages
-	printf '%s\n' \
-	  "input_paths:" \
-	  "  - ['in/reference.v', 'in/reference.v.boxes']" \
-	  "  - ['in/synth.v', 'in/reference.v.boxes']" \
-	  "verilog_design1_top: '$*'" \
-	  "verilog_design2_top: '$*'" \
-	  "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(ASAP7_SLOW_LIBS) $(abspath $(MACRO_LIBS_$*))))]" \
-	  "mode: replace" \
-	  "golden_x: free" \
-	  "coarse_cells: true" \
-	  "clock: ['clk']" \
-	  "constants: {scan_en: 0}" \
-	  "hints: ['in/stages']" \
-	  "threads: $(EQUIV_THREADS)" \
-	  "budget_wall_s: 3600" \
-	  "report_json: report.json" \
-	  > $(EQUIV_DIR)/job.yaml
-	cd $(EQUIV_DIR) && /usr/bin/time -o time.txt -f '%e s' $(EQUIV) --config job.yaml > equiv.log 2>&1; \
-	  status=$$?; tail -3 equiv.log; echo "exit $$status after $$(cat time.txt)"; \
-	  test $$status -eq 0 && grep -h Verdict equiv.log > result.txt
+	$(call drop_scan_out,$<,$(EQUIV_DIR)/in/synth.v)
+	$(call equiv_check,$*,$(EQUIV_DIR),synth.v)
 
-.PHONY: equiv-core
+# globally placed partition
+# The placed netlist adds the scan swap, the chains, port buffers and the
+# placer's repair to the synthesized one. Register names survive the swap,
+# so the synthesis stages still guide the search.
+PHYSICAL_CELLS := TAPCELL* FILLER* DECAP*
+PLACED_EQUIV_DIR = $(realpath build)/$*/equiv_placed
+placed_database = $(abspath build)/$(1)/results/asap7/$(1)/base/3_3_place_gp.odb
+build/%/equiv_placed/result.txt: $$(call placed_database,$$*) build/%/synth/synth.v
+	rm -rf $(PLACED_EQUIV_DIR)
+	mkdir -p $(PLACED_EQUIV_DIR)/in
+	printf '%s\n' "read_db $<" "write_verilog -remove_cells {$(PHYSICAL_CELLS)} $(PLACED_EQUIV_DIR)/placed.v" \
+	  > $(PLACED_EQUIV_DIR)/netlist.tcl
+	$(PNR) -no_init -exit $(PLACED_EQUIV_DIR)/netlist.tcl > $(PLACED_EQUIV_DIR)/netlist.log 2>&1 \
+	  || { tail -5 $(PLACED_EQUIV_DIR)/netlist.log; exit 1; }
+	$(call drop_scan_out,$(PLACED_EQUIV_DIR)/placed.v,$(PLACED_EQUIV_DIR)/in/placed.v)
+	$(call equiv_check,$*,$(PLACED_EQUIV_DIR),placed.v)
+
+.PHONY: equiv-core equiv-core-placed
 equiv-core: build/mussel_core/equiv/result.txt
+equiv-core-placed: build/mussel_core/equiv_placed/result.txt
 
 # macro simulation models
 .PHONY: macro-models
