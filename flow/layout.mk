@@ -18,14 +18,20 @@ TOP_SCRIPTS := $(wildcard $(LAYOUT_HOME)/flow/scripts/top_*.tcl $(LAYOUT_HOME)/f
 # The synthesized netlist and the flow's constraints enter the flow as the
 # results of its own synthesis, which therefore never runs. Each later stage
 # starts from the database that the one before saved.
+# each level's layout inputs, counted by content (see the root Makefile)
+STAMP_FILES_layout_mussel_core = flow/mussel_core/flow.sdc constraints/mussel_core.sdc \
+  constraints/mussel_core_func.sdc flow/mussel_core/config.mk $(CORE_SCRIPTS) macros/ram_1r1w_128x64.lef macros/ram_1r1w_128x64.lib
+STAMP_FILES_layout_mussel_top = flow/mussel_top/flow.sdc constraints/mussel_top.sdc \
+  constraints/mussel_top_func.sdc flow/mussel_top/config.mk $(TOP_SCRIPTS)
+
 define layout_stages
-$(2)/1_synth.odb: build/$(1)/synth/synth.v flow/$(1)/flow.sdc constraints/$(1).sdc constraints/$(1)_func.sdc flow/$(1)/config.mk $(3)
+$(2)/1_synth.odb: build/$(1)/synth/synth.v $(STAMPS)/layout_$(1).sha $(3)
 	mkdir -p $(2)
 	cp build/$(1)/synth/synth.v $(2)/1_2_yosys.v
 	cp flow/$(1)/flow.sdc $(2)/1_2_yosys.sdc
 	$$(call layout_flow,$(1)) do-1_synth
 
-$(2)/2_floorplan.odb: $(2)/1_synth.odb $(4)
+$(2)/2_floorplan.odb: $(2)/1_synth.odb
 	$$(call layout_flow,$(1)) do-floorplan
 
 $(2)/3_3_place_gp.odb: $(2)/2_floorplan.odb
@@ -35,20 +41,20 @@ $(2)/3_place.odb: $(2)/3_3_place_gp.odb
 	$$(call layout_flow,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 endef
 
-$(eval $(call layout_stages,mussel_core,$(CORE_RESULTS),,$(CORE_SCRIPTS)))
+$(eval $(call layout_stages,mussel_core,$(CORE_RESULTS),))
 
 # the placed partition's abstract and timing models, which the top is placed with
 PARTITION_VIEWS := $(LAYOUT_BUILD)/mussel_core/abstract
 PARTITION_VIEW_FILES := $(PARTITION_VIEWS)/mussel_core.lef $(PARTITION_VIEWS)/mussel_core_slow.lib $(PARTITION_VIEWS)/mussel_core_fast.lib
 
-$(PARTITION_VIEW_FILES) &: $(CORE_RESULTS)/3_place.odb $(LAYOUT_HOME)/flow/scripts/partition_views.tcl
+$(PARTITION_VIEW_FILES) &: $(CORE_RESULTS)/3_place.odb
 	grep -v '^set_driving_cell' $(CORE_RESULTS)/3_place.sdc > $(CORE_RESULTS)/views.sdc
 	$(call layout_flow,mussel_core) run RUN_SCRIPT=$(LAYOUT_HOME)/flow/scripts/partition_views.tcl \
 	  RUN_LOG_NAME_STEM=views_slow CORNERS=slow PARTITION_VIEWS=$(PARTITION_VIEWS)
 	$(call layout_flow,mussel_core) run RUN_SCRIPT=$(LAYOUT_HOME)/flow/scripts/partition_views.tcl \
 	  RUN_LOG_NAME_STEM=views_fast CORNERS=fast PARTITION_VIEWS=$(PARTITION_VIEWS)
 
-$(eval $(call layout_stages,mussel_top,$(TOP_RESULTS),$(PARTITION_VIEW_FILES),$(TOP_SCRIPTS)))
+$(eval $(call layout_stages,mussel_top,$(TOP_RESULTS),$(PARTITION_VIEW_FILES)))
 
 ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
 CORE_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -61,11 +67,19 @@ $(CORE_RESULTS)/%.def: $(CORE_RESULTS)/%.odb
 $(TOP_RESULTS)/%.def: $(TOP_RESULTS)/%.odb
 	ODB_FILE=$< DEF_FILE=$@ $(PNR) -no_init -exit $(FLOW_HOME)/scripts/write_def.tcl
 
+# illegal macros and unconnected supplies stop the flow after global placement
+$(CORE_RESULTS)/3_3_place_gp.checked: $(CORE_RESULTS)/3_3_place_gp.odb $(LAYOUT_HOME)/flow/scripts/placement_checks.tcl
+	ODB_FILE=$< $(PNR) -no_init -exit $(LAYOUT_HOME)/flow/scripts/placement_checks.tcl > $@.log 2>&1 || { tail -15 $@.log; exit 1; }
+	grep 'placement check' $@.log > $@
+$(TOP_RESULTS)/3_3_place_gp.checked: $(TOP_RESULTS)/3_3_place_gp.odb $(LAYOUT_HOME)/flow/scripts/placement_checks.tcl
+	ODB_FILE=$< $(PNR) -no_init -exit $(LAYOUT_HOME)/flow/scripts/placement_checks.tcl > $@.log 2>&1 || { tail -15 $@.log; exit 1; }
+	grep 'placement check' $@.log > $@
+
 # floorplan and scan targets; CI holds the partition to them after global placement
 .PHONY: check-core-floorplan check-top-floorplan
-check-core-floorplan: $(CORE_RESULTS)/3_3_place_gp.def
+check-core-floorplan: $(CORE_RESULTS)/3_3_place_gp.def $(CORE_RESULTS)/3_3_place_gp.checked
 	python3 $(LAYOUT_HOME)/scripts/check_floorplan.py mussel_core $< $(LAYOUT_HOME)/flow/mussel_core/config.mk $(CORE_LEFS)
-check-top-floorplan: $(TOP_RESULTS)/3_place.def
+check-top-floorplan: $(TOP_RESULTS)/3_place.def $(TOP_RESULTS)/3_3_place_gp.checked
 	python3 $(LAYOUT_HOME)/scripts/check_floorplan.py mussel_top $< $(LAYOUT_HOME)/flow/mussel_top/config.mk $(TOP_LEFS)
 
 # pictures of the placed levels

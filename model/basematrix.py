@@ -251,6 +251,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--selftest", action="store_true",
                         help="feed bad matrices and expect every check to reject one")
+    parser.add_argument("--output", type=Path,
+                        help="write both tables into this folder instead of their places")
     arguments = parser.parse_args()
 
     if arguments.selftest:
@@ -267,9 +269,14 @@ def main():
     print("no 4-cycle in the lifted graph: pass")
     print("parity part invertible over GF(2): pass")
 
-    JSON_PATH.write_text(json_text(rows, shifts))
-    PACKAGE_PATH.write_text(package_text(rows, shifts))
-    print(f"wrote {JSON_PATH.relative_to(ROOT)} and {PACKAGE_PATH.relative_to(ROOT)}")
+    json_path = JSON_PATH
+    package_path = PACKAGE_PATH
+    if arguments.output:
+        json_path = arguments.output / JSON_PATH.name
+        package_path = arguments.output / PACKAGE_PATH.name
+    json_path.write_text(json_text(rows, shifts))
+    package_path.write_text(package_text(rows, shifts))
+    print(f"wrote {json_path} and {package_path}")
     return 0
 
 

@@ -1,0 +1,91 @@
+.DEFAULT_GOAL := help
+SHELL := /bin/bash
+PYTHON ?= python3
+CI_OUT ?= build/ci
+
+.PHONY: help
+help:
+	@echo "make ci              the checks that run on every landing (.ci/run)"
+	@echo "make model-check     base-matrix checks and the model's self-test"
+	@echo "make cases           regenerate tests/cases from the model"
+	@echo "make bench           the testbench's twelve runs on the RTL"
+	@echo "make synth-core      synthesis of mussel_core (synth-top for the top)"
+	@echo "make equiv-core      equivalence of the partition's netlist with its RTL (equiv-core-placed: after global placement)"
+	@echo "make core-place      the partition through detailed placement (top-place for the top)"
+	@echo "make check-core-floorplan  the partition through global placement, held to the floorplan"
+	@echo "make early           early sign-off of both levels' constraints"
+
+# A checkout is laid anew with new dates, so a stage's inputs are counted by
+# content: the stamp STAMPS/NAME.sha of the files in STAMP_FILES_NAME is
+# rewritten only when one of them changes, and stages depend on the stamp.
+STAMPS := $(abspath build)/stamps
+
+$(STAMPS)/%.sha: FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $(STAMP_FILES_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
+# reference model and generated tables
+.PHONY: model-check cases cases-check tables-check
+model-check: tables-check
+	$(PYTHON) model/basematrix.py --selftest
+	$(PYTHON) -m pytest -q model/tests
+
+tables-check:
+	rm -rf build/model && mkdir -p build/model
+	$(PYTHON) model/basematrix.py --output build/model
+	diff -u model/basematrix.json build/model/basematrix.json
+	diff -u rtl/core/mussel_code_pkg.sv build/model/mussel_code_pkg.sv
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+cases-check:
+	rm -rf build/model/cases && mkdir -p build/model/cases
+	$(PYTHON) model/gen_cases.py --output build/model/cases > build/model/cases.log
+	diff -r -x README.rst tests/cases build/model/cases
+
+# testbench on the RTL
+.PHONY: bench
+bench:
+	scripts/run_bench.sh
+
+# sign-off groups that need only the sources
+.PHONY: function-core function-top mutants-core mutants-top
+function-core:
+	signoff run signoff/mussel_core.toml --only lock,design,bench --out $(CI_OUT)/function_core
+function-top:
+	signoff run signoff/mussel_top.toml --only lock,design,bench --out $(CI_OUT)/function_top
+mutants-core:
+	signoff run signoff/mussel_core.toml --only mutants --out $(CI_OUT)/mutants_core
+mutants-top:
+	signoff run signoff/mussel_top.toml --only mutants --out $(CI_OUT)/mutants_top
+
+# early sign-off: the partition on its globally placed layout, the top on its netlist
+.PHONY: early early-core early-top
+early: early-core early-top
+early-core: $(abspath build)/mussel_core/results/asap7/mussel_core/base/3_3_place_gp.def
+	signoff run signoff/mussel_core.toml --early $< --out $(CI_OUT)/early_core
+early-top: build/mussel_top/synth/synth.v
+	signoff run signoff/mussel_top.toml --early $< --out $(CI_OUT)/early_top
+
+# every landing: the function checks beside the partition's flow through
+# global placement, then its equivalence and the early runs
+.PHONY: ci ci-function ci-layout
+ci:
+	$(MAKE) --no-print-directory model-check cases-check macro-views-check
+	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-function ci-layout
+
+ci-function:
+	$(MAKE) --no-print-directory function-core function-top mutants-core mutants-top
+
+ci-layout:
+	$(MAKE) --no-print-directory check-core-floorplan
+	$(MAKE) --no-print-directory equiv-core-placed early
+
+include tools/tools.mk
+include macros/macros.mk
+include flow/layout.mk

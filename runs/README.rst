@@ -1,0 +1,88 @@
+Runs
+====
+
+Each row is a run that decided something. The records beside this file give
+the paths or report lines, the diagnosis and what followed. Timing is at the
+slow corner (SS, 0.63 V, 100 C) with 5% derates, 10% on the typical-only SRAM
+views, 28 ps setup uncertainty and ideal clocks before the clock tree. Every
+figure that rests on the SRAM abstracts (typical view only) is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um²)
+     - Record
+   * - 1
+     - ``mussel_core``
+     - synthesis
+     - +48 (estimate)
+     - 0
+     - –
+     - –
+     - –
+     - 6,791 (3,351 cells)
+     - `First synthesis <01_first_synthesis.rst>`_
+   * - 2
+     - ``mussel_top``
+     - synthesis
+     - +3 (estimate)
+     - 0
+     - –
+     - –
+     - –
+     - 4,912 (1,472 own cells)
+     - `First synthesis <01_first_synthesis.rst>`_
+   * - 3
+     - ``mussel_core``
+     - detailed placement
+     - +157
+     - 0
+     - -10
+     - –
+     - –
+     - 7,481 (48.0%)
+     - `First placement <02_first_placement.rst>`_
+   * - 4
+     - ``mussel_top``
+     - global placement, first floorplan
+     - -303
+     - -40,284
+     - –
+     - –
+     - –
+     - –
+     - `First placement <02_first_placement.rst>`_
+   * - 5
+     - ``mussel_top``
+     - detailed placement
+     - -6
+     - -12
+     - -2
+     - –
+     - –
+     - 68,540 (2,274 own cells)
+     - `First placement <02_first_placement.rst>`_
+   * - 6
+     - both
+     - mutants
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+     - `First mutant run <03_first_mutants.rst>`_
+
+Overflow and DRC are not measured before routing. Hold is repaired after the
+clock tree.
+
+Checks of the project's own seen to fail are recorded in
+`Own checks on bad inputs <04_own_checks_bad_inputs.rst>`_.
