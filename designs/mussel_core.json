@@ -42,6 +42,7 @@
       "rtl/top/mussel_output_queue.sv",
       "rtl/top/mussel_fallback_buffer.sv",
       "rtl/top/mussel_register_block.sv",
+      "rtl/top/mussel_counter.sv",
       "rtl/top/mussel_config_link.sv",
       "rtl/top/mussel_top.sv",
       "macros/fakeram_256x64.v",

@@ -180,7 +180,7 @@ floorplan check are the project's own scripts.
 |     |          | domain, and the configuration a frame took was | the distributor holds that copy with the |                          |
 |     |          | not defined.                                   | frame.                                   |                          |
 +-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
-| 25  | Medium   | A failed frame holds the return path for 436   | The power virus runs with the fallback   | ``workload``, ``fail``   |
+| 25  | Medium   | A failed frame holds the return path for 437   | The power virus runs with the fallback   | ``workload``, ``fail``   |
 |     |          | cycles and the fallback buffer for about 720,  | off, as planned. The sustainable failure |                          |
 |     |          | so a virus run with the fallback on would      | rate (about two in five frames) is       |                          |
 |     |          | stall the cores and understate the load.       | stated, and channel halves come without  |                          |

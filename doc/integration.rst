@@ -58,7 +58,7 @@ Clocks and resets
    * - ``hresetn``
      - Active low and synchronous to ``hclk``, as AHB-Lite defines it.
 
-All flops but the two ``rst_n`` synchronizers reset synchronously, so the
+All flops but the four ``rst_n`` synchronizers reset synchronously, so the
 clocks must run while a reset is asserted. ``rst_n`` resets logic on both
 clocks, because the handshake belongs to the core domain, and it must be held
 low for at least 16 ``clk`` cycles so that every flop behind the synchronizers
@@ -138,5 +138,5 @@ south edge. Bits 8 *k* to 8 *k* + 7 are the chains of ``u_core``\ *k*, bits 32
 to 38 the top's own ``clk`` chains and bit 39 its ``hclk`` chain, and no chain
 mixes clocks. Both clocks shift at 100 MHz with ``scan_en`` high, which also
 opens every clock gate. ``scan_en`` is low in functional operation. The four
-flops of the two ``rst_n`` synchronizers are on no chain. The order and length
+flops of the four ``rst_n`` synchronizers are on no chain. The order and length
 of each chain are those of the routed netlist.

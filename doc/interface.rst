@@ -226,7 +226,7 @@ frame on ``fb_`` without a deadlock. It must not hold ``dec_ready`` low while
 it waits for ``fb_``: with four frames waiting in the reorder, a failed frame
 younger than them cannot be granted, and so never reaches ``fb_``.
 
-One failed frame holds the return bus for 436 cycles (grant round trip,
+One failed frame holds the return bus for 437 cycles (grant round trip,
 decisions and copy) and the fallback buffer for about 720 cycles with
 ``fb_ready`` high. At eight iterations a frame leaves every 298 cycles on
 average, so with the fallback enabled the throughput holds while no more than

@@ -326,7 +326,7 @@ until it has seen it low. The return path serves one grant at a time. It is
 busy from the grant until the last word that the grant asks for has arrived,
 the copy of a failed frame included.
 
-A grant holds the return path for about 4 + 144 = 148 cycles (the round trip of
+A grant holds the return path for about 5 + 144 = 149 cycles (the round trip of
 the grant and the decision blocks), and the four cores' grants take about 4 x
 148 = 592 of every 1,190 cycles. The loading order staggers the cores' frames
 by at least 144 cycles, and in steady state no grant waits for another.
@@ -367,7 +367,10 @@ in the constraints.
 The four counters are kept in the core domain in the west band, beside the
 handshake. The output reorder sends one event for each frame that leaves
 ``dec_`` (its failed bit and iteration count) rather than the 128 counter bits
-across the die.
+across the die. The event is registered where it arrives, and each 32-bit
+count is kept as two 16-bit halves with a registered carry, so that neither
+the crossing nor the add has to share a cycle. The snapshot includes a pending
+carry, so a read never sees a count half updated.
 
 Pass-through
 ~~~~~~~~~~~~
@@ -415,10 +418,10 @@ workload run prints ``FIGURE throughput_mbps`` *N*, measured over its steady
 state from the times of the DUT's own output, and the limits hold it to at
 least 29,000.
 
-A failed frame with the fallback on holds the return path for 4 + 144 + 288 =
-436 cycles. The same core's next frame finishes at least 148 cycles per
+A failed frame with the fallback on holds the return path for 5 + 144 + 288 =
+437 cycles. The same core's next frame finishes at least 148 cycles per
 iteration after the start, and it waits for the return path only when it runs
-fewer than three iterations (2 x 148 = 296 < 436 < 3 x 148 = 444). The other
+fewer than three iterations (2 x 148 = 296 < 437 < 3 x 148 = 444). The other
 cores' grants wait behind the copy, which the 598 spare cycles of the return
 path absorb (1,190 - 592).
 
@@ -454,12 +457,14 @@ trunk, and the top's tree is balanced to their insertion delay as their timing
 views give it. ``hclk`` serves only the register block.
 
 The behaviour of each reset is specified in the Resets section of
-:doc:`interface`. ``rst_n`` is asserted asynchronously and released by two
-two-stage synchronizers in the west band, one on ``clk`` for the core domain
-and one on ``hclk`` for the register-block side of the handshake. Every other
-flop has a synchronous reset, because ASAP7's scan flops have no asynchronous
-one, and the synchronizers' four flops are the only ones kept off the scan
-chains. The synchronized reset goes to the cores without a boundary register
+:doc:`interface`. ``rst_n`` is asserted asynchronously and released by four
+two-stage synchronizers: one on ``clk`` for the core domain and one on
+``hclk`` for the register-block side of the handshake, both in the west band,
+and one on ``clk`` at each edge that gates the port signals (``ch_ready`` in
+the west band, ``dec_valid`` and ``fb_valid`` in the east band), so that no
+reset path to a port crosses the die. Every other flop has a synchronous
+reset, because ASAP7's scan flops have no asynchronous one, and the
+synchronizers' eight flops are the only ones kept off the scan chains. The synchronized reset goes to the cores without a boundary register
 and may pass one more register inside them. ``hresetn`` resets the register
 block directly.
 

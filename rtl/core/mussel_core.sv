@@ -318,8 +318,8 @@ module mussel_core (
   end
 
   // hand-over rules the loop and the drain rely on
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(drain_read && issue_valid && !issue_first));
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(in_valid_q && in_first_q && (waiting || buffer_busy[load_buffer])));
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(load_write && issue_valid && load_buffer == active_buffer));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_n !== 1'b1) !(drain_read && issue_valid && !issue_first));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_n !== 1'b1) !(in_valid_q && in_first_q && (waiting || buffer_busy[load_buffer])));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_n !== 1'b1) !(load_write && issue_valid && load_buffer == active_buffer));
 
 endmodule

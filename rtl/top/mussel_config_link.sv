@@ -32,8 +32,10 @@ module mussel_config_link (
   logic        take;
   logic        config_clk;
   logic        snapshot_clk;
-  logic        count_enable;
-  logic        count_clk;
+
+  logic        frame_done;
+  logic        frame_failed;
+  logic [3:0]  frame_iterations;
 
   logic [31:0] frames;
   logic [31:0] failed;
@@ -103,30 +105,60 @@ module mussel_config_link (
     snapshot_iterations <= iterations;
   end
 
-  // counters
-  assign count_enable = output_done | (framing_errors != '0);
-
-  mussel_clock_gate u_count_gate (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .enable      (count_enable),
-    .test_enable (scan_en),
-    .gated_clk   (count_clk)
-  );
-
-  always_ff @(posedge count_clk) begin
+  // counter events, registered on arrival from the east band so that the
+  // crossing and the adders take a cycle each
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      frames <= '0;
-      failed <= '0;
-      framing <= '0;
-      iterations <= '0;
+      frame_done <= 1'b0;
+      frame_failed <= 1'b0;
+      frame_iterations <= '0;
     end
     else begin
-      frames <= frames + 32'(output_done);
-      failed <= failed + 32'(output_done & output_failed);
-      framing <= framing + 32'(framing_errors);
-      iterations <= iterations + (output_done ? 32'(output_iterations) : 32'd0);
+      frame_done <= output_done;
+      frame_failed <= output_done & output_failed;
+      frame_iterations <= output_done ? output_iterations : 4'd0;
     end
   end
+
+  // counters
+  mussel_counter #(
+    .STEP (1)
+  ) u_frames (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .amount  (frame_done),
+    .count   (frames)
+  );
+
+  mussel_counter #(
+    .STEP (1)
+  ) u_failed (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .amount  (frame_failed),
+    .count   (failed)
+  );
+
+  mussel_counter #(
+    .STEP (2)
+  ) u_framing (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .amount  (framing_errors),
+    .count   (framing)
+  );
+
+  mussel_counter #(
+    .STEP (4)
+  ) u_iterations (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .amount  (frame_iterations),
+    .count   (iterations)
+  );
 
 endmodule

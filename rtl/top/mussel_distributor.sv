@@ -1,6 +1,7 @@
 module mussel_distributor (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         rst_pin_n,
   input  logic         scan_en,
 
   input  logic         config_valid,
@@ -27,7 +28,8 @@ module mussel_distributor (
   output logic [31:0]  cfg_seed,
   output logic [59:0]  cfg_threshold,
 
-  output logic [1:0]   framing_errors
+  output logic [1:0]   framing_errors,
+  output logic         input_reset_n
 );
 
   localparam logic [7:0] LAST_WORD = 8'd143;
@@ -244,5 +246,12 @@ module mussel_distributor (
   always_ff @(posedge bus_clk) begin
     in_data <= head_data;
   end
+
+  // a synchronizer of its own, so that the gating of ch_ready hangs off no reset tree
+  mussel_reset_sync u_port_reset (
+    .clk        (clk),
+    .rst_n      (rst_pin_n),
+    .rst_sync_n (input_reset_n)
+  );
 
 endmodule

@@ -55,13 +55,22 @@ module mussel_drain_control (
   logic             copy;
 
   logic [3:0][7:0]  distance;
-  logic [3:0]       needs_buffer;
+  logic [3:0]       in_window;
+  logic [3:0]       older_all_granted;
+  logic [3:0][3:0]  is_older;
+  logic [3:0]       eligible;
   logic [3:0]       older_granted;
+  logic [3:0][3:0]  older;
+
+  logic [3:0]       needs_buffer;
   logic [3:0]       candidate;
-  logic [3:0]       nearest;
   logic [3:0]       choose;
-  logic [1:0]       chosen;
   logic             grant_any;
+  logic             chosen_copy;
+  logic [7:0]       chosen_sequence;
+  logic [3:0]       chosen_iterations;
+  logic             chosen_failed;
+  logic             chosen_framing;
 
   logic             owner_valid;
   logic [63:0]      word_data;
@@ -109,43 +118,72 @@ module mussel_drain_control (
     assign return_data[core] = data;
   end
 
-  // grant rule
+  // slot window and age order, a cycle ahead of the grant
+  // oldest only advances, so a window registered a cycle ago can only miss a
+  // frame that has just entered it. a request counts once it has been seen for
+  // two cycles, so that its window was taken with its own sequence number
   always_comb begin
     for (int core = 0; core < 4; core++) begin
       distance[core] = sequence_seen[core] - oldest;
-      needs_buffer[core] = failed_seen[core] & fallback_seen[core];
-      older_granted[core] = 1'b1;
+      in_window[core] = request_seen[core] & (distance[core][7:2] == '0);
+      older_all_granted[core] = 1'b1;
       for (int step = 0; step < 3; step++) begin
         if (2'(step) < distance[core][1:0] && !granted_slot[2'(oldest[1:0] + 2'(step))]) begin
-          older_granted[core] = 1'b0;
+          older_all_granted[core] = 1'b0;
         end
       end
-      candidate[core] = request_seen[core] & ~ignore[core] & (distance[core][7:2] == '0) &
-                        (~needs_buffer[core] | (fallback_empty & older_granted[core]));
+    end
+    for (int core = 0; core < 4; core++) begin
+      for (int other = 0; other < 4; other++) begin
+        is_older[core][other] = distance[other][1:0] < distance[core][1:0];
+      end
     end
   end
 
-  // oldest first
-  always_comb begin
-    nearest = '0;
-    for (int step = 3; step >= 0; step--) begin
-      for (int core = 0; core < 4; core++) begin
-        if (candidate[core] && distance[core][1:0] == 2'(step)) begin
-          nearest = 4'b0001 << step;
-        end
-      end
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      eligible <= '0;
+      older_granted <= '0;
+      older <= '0;
     end
-    choose = '0;
-    chosen = '0;
+    else begin
+      eligible <= in_window;
+      older_granted <= older_all_granted;
+      older <= is_older;
+    end
+  end
+
+  // grant rule, oldest first
+  always_comb begin
     for (int core = 0; core < 4; core++) begin
-      if (candidate[core] && (nearest & (4'b0001 << distance[core][1:0])) != '0) begin
-        choose[core] = 1'b1;
-        chosen = 2'(core);
-      end
+      needs_buffer[core] = failed_seen[core] & fallback_seen[core];
+      candidate[core] = eligible[core] & request_seen[core] & ~ignore[core] &
+                        (~needs_buffer[core] | (fallback_empty & older_granted[core]));
+    end
+    for (int core = 0; core < 4; core++) begin
+      choose[core] = candidate[core] & ((candidate & older[core]) == '0);
     end
   end
 
   assign grant_any = ~busy & (|candidate);
+
+  // the chosen core is one-hot, so its status is an OR of the masked ones
+  always_comb begin
+    chosen_copy = 1'b0;
+    chosen_sequence = '0;
+    chosen_iterations = '0;
+    chosen_failed = 1'b0;
+    chosen_framing = 1'b0;
+    for (int core = 0; core < 4; core++) begin
+      if (choose[core]) begin
+        chosen_copy = chosen_copy | needs_buffer[core];
+        chosen_sequence = chosen_sequence | sequence_seen[core];
+        chosen_iterations = chosen_iterations | iterations_seen[core];
+        chosen_failed = chosen_failed | failed_seen[core];
+        chosen_framing = chosen_framing | framing_seen[core];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -162,9 +200,9 @@ module mussel_drain_control (
     end
     else begin
       ret_grant <= grant_any ? choose : '0;
-      ret_copy <= grant_any & needs_buffer[chosen];
+      ret_copy <= grant_any & chosen_copy;
       grant_valid <= grant_any;
-      grant_copy <= grant_any & needs_buffer[chosen];
+      grant_copy <= grant_any & chosen_copy;
 
       // a granted core is ignored until its request has been seen low
       for (int core = 0; core < 4; core++) begin
@@ -177,7 +215,7 @@ module mussel_drain_control (
       end
 
       for (int slot = 0; slot < 4; slot++) begin
-        if (grant_any && sequence_seen[chosen][1:0] == 2'(slot)) begin
+        if (grant_any && chosen_sequence[1:0] == 2'(slot)) begin
           granted_slot[slot] <= 1'b1;
         end
         else if (output_done && oldest[1:0] == 2'(slot)) begin
@@ -188,8 +226,8 @@ module mussel_drain_control (
       if (grant_any) begin
         busy <= 1'b1;
         owner <= choose;
-        copy <= needs_buffer[chosen];
-        word_slot <= sequence_seen[chosen][1:0];
+        copy <= chosen_copy;
+        word_slot <= chosen_sequence[1:0];
       end
       else if (drain_end) begin
         busy <= 1'b0;
@@ -199,10 +237,10 @@ module mussel_drain_control (
 
   always_ff @(posedge clk) begin
     if (grant_any) begin
-      grant_sequence <= sequence_seen[chosen];
-      grant_iterations <= iterations_seen[chosen];
-      grant_failed <= failed_seen[chosen];
-      grant_framing <= framing_seen[chosen];
+      grant_sequence <= chosen_sequence;
+      grant_iterations <= chosen_iterations;
+      grant_failed <= chosen_failed;
+      grant_framing <= chosen_framing;
     end
   end
 

@@ -63,8 +63,6 @@ module mussel_fallback_buffer (
   logic [7:0]   decision_address;
   logic [63:0]  decision_data;
 
-  logic         load;
-  logic         load_last;
   logic         sent;
 
   assign empty = state == EMPTY;
@@ -198,36 +196,25 @@ module mussel_fallback_buffer (
   end
 
   mussel_output_queue #(
-    .WIDTH (128),
-    .DEPTH (4),
-    .START (1)
+    .WIDTH  (128),
+    .DEPTH  (4),
+    .START  (1),
+    .STATUS (8)
   ) u_queue (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .pending   (pending),
-    .push      (landing),
-    .push_data (landing_decisions ? {64'b0, decision_data} : channel_data),
-    .push_last (landing_last),
-    .room      (room),
-    .out_valid (fb_valid),
-    .out_ready (fb_ready),
-    .out_data  (fb_data),
-    .out_last  (fb_last),
-    .load      (load),
-    .load_last (load_last)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .pending    (pending),
+    .push       (landing),
+    .push_data  (landing_decisions ? {64'b0, decision_data} : channel_data),
+    .push_last  (landing_last),
+    .status     (frame_sequence),
+    .room       (room),
+    .out_valid  (fb_valid),
+    .out_ready  (fb_ready),
+    .out_data   (fb_data),
+    .out_last   (fb_last),
+    .out_status (fb_status)
   );
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fb_status <= '0;
-    end
-    else if (load) begin
-      fb_status <= load_last ? frame_sequence : '0;
-    end
-    else if (fb_ready) begin
-      fb_status <= '0;
-    end
-  end
 
 endmodule

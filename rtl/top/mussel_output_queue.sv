@@ -1,24 +1,25 @@
 module mussel_output_queue #(
   parameter int WIDTH = 64,
   parameter int DEPTH = 4,
-  parameter int START = 1
+  parameter int START = 1,
+  parameter int STATUS = 8
 ) (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic             scan_en,
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
 
-  input  logic             pending,
-  input  logic             push,
-  input  logic [WIDTH-1:0] push_data,
-  input  logic             push_last,
-  output logic             room,
+  input  logic              pending,
+  input  logic              push,
+  input  logic [WIDTH-1:0]  push_data,
+  input  logic              push_last,
+  input  logic [STATUS-1:0] status,
+  output logic              room,
 
-  output logic             out_valid,
-  input  logic             out_ready,
-  output logic [WIDTH-1:0] out_data,
-  output logic             out_last,
-  output logic             load,
-  output logic             load_last
+  output logic              out_valid,
+  input  logic              out_ready,
+  output logic [WIDTH-1:0]  out_data,
+  output logic              out_last,
+  output logic [STATUS-1:0] out_status
 );
 
   localparam int POINTER = $clog2(DEPTH);
@@ -32,7 +33,14 @@ module mussel_output_queue #(
   logic [COUNT-1:0]            count;
   logic                        frame_start;
 
-  function automatic logic [POINTER-1:0] advance(input logic [POINTER-1:0] pointer);
+  logic                        available;
+  logic                        available_last;
+  logic                        advance;
+  logic                        load;
+  logic                        out_clk;
+  logic                        status_clk;
+
+  function automatic logic [POINTER-1:0] advance_pointer(input logic [POINTER-1:0] pointer);
     if (pointer == POINTER'(DEPTH - 1)) begin
       return '0;
     end
@@ -43,8 +51,13 @@ module mussel_output_queue #(
   assign room = (COUNT'(out_valid) + count + COUNT'(push) + COUNT'(pending)) < COUNT'(DEPTH + 1);
 
   // the first word of a frame waits until START words are queued
-  assign load = (count != '0) & (~out_valid | out_ready) & (~frame_start | (count >= COUNT'(START)));
-  assign load_last = entry_last[read_pointer];
+  assign available = (count != '0) & (~frame_start | (count >= COUNT'(START)));
+  assign available_last = available & entry_last[read_pointer];
+
+  // out_ready reaches only this gate, and the output registers take their
+  // next values from the queue state alone, so the port sees few loads
+  assign advance = ~out_valid | out_ready;
+  assign load = advance & available;
 
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
     mussel_clock_gate u_entry_gate (
@@ -78,28 +91,49 @@ module mussel_output_queue #(
     end
     else begin
       if (push) begin
-        write_pointer <= advance(write_pointer);
+        write_pointer <= advance_pointer(write_pointer);
       end
       if (load) begin
-        read_pointer <= advance(read_pointer);
-        frame_start <= load_last;
+        read_pointer <= advance_pointer(read_pointer);
+        frame_start <= entry_last[read_pointer];
       end
       count <= count + COUNT'(push) - COUNT'(load);
 
-      if (load) begin
-        out_valid <= 1'b1;
-        out_last <= load_last;
-      end
-      else if (out_ready) begin
-        out_valid <= 1'b0;
-        out_last <= 1'b0;
+      if (advance) begin
+        out_valid <= available;
+        out_last <= available_last;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      out_data <= entry_data[read_pointer];
+  // output word
+  mussel_clock_gate u_out_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_data <= entry_data[read_pointer];
+  end
+
+  // status goes with the last word only and is zero otherwise
+  mussel_clock_gate u_status_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gated_clk   (status_clk)
+  );
+
+  always_ff @(posedge status_clk) begin
+    if (!rst_n) begin
+      out_status <= '0;
+    end
+    else begin
+      out_status <= available_last ? status : '0;
     end
   end
 

@@ -1,6 +1,7 @@
 module mussel_reorder (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_pin_n,
   input  logic        scan_en,
 
   input  logic        grant_valid,
@@ -20,6 +21,8 @@ module mussel_reorder (
   output logic [63:0] dec_data,
   output logic        dec_last,
   output logic [13:0] dec_status,
+
+  output logic        output_reset_n,
 
   output logic [7:0]  oldest,
   output logic        output_done,
@@ -52,9 +55,7 @@ module mussel_reorder (
   logic             landing;
   logic             landing_bank;
   logic             landing_last;
-
-  logic             load;
-  logic             load_last;
+  logic [13:0]      oldest_status;
 
   // drain writes, decided a cycle ahead of the memories
   assign user_block = word_valid & ~word_kind & ~word_block[7];
@@ -150,40 +151,29 @@ module mussel_reorder (
     end
   end
 
-  mussel_output_queue #(
-    .WIDTH (64),
-    .DEPTH (5),
-    .START (2)
-  ) u_queue (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .pending   (pending),
-    .push      (landing),
-    .push_data (bank_data[landing_bank]),
-    .push_last (landing_last),
-    .room      (room),
-    .out_valid (dec_valid),
-    .out_ready (dec_ready),
-    .out_data  (dec_data),
-    .out_last  (dec_last),
-    .load      (load),
-    .load_last (load_last)
-  );
+  assign oldest_status = {slot_framing[oldest[1:0]], slot_failed[oldest[1:0]], slot_iterations[oldest[1:0]], oldest};
 
-  // status goes with the last word only
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      dec_status <= '0;
-    end
-    else if (load) begin
-      dec_status <= load_last ? {slot_framing[oldest[1:0]], slot_failed[oldest[1:0]],
-                                 slot_iterations[oldest[1:0]], oldest} : '0;
-    end
-    else if (dec_ready) begin
-      dec_status <= '0;
-    end
-  end
+  mussel_output_queue #(
+    .WIDTH  (64),
+    .DEPTH  (5),
+    .START  (2),
+    .STATUS (14)
+  ) u_queue (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .pending    (pending),
+    .push       (landing),
+    .push_data  (bank_data[landing_bank]),
+    .push_last  (landing_last),
+    .status     (oldest_status),
+    .room       (room),
+    .out_valid  (dec_valid),
+    .out_ready  (dec_ready),
+    .out_data   (dec_data),
+    .out_last   (dec_last),
+    .out_status (dec_status)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -201,5 +191,12 @@ module mussel_reorder (
       end
     end
   end
+
+  // a synchronizer of its own keeps the gating of dec_valid and fb_valid local to the east edge
+  mussel_reset_sync u_port_reset (
+    .clk        (clk),
+    .rst_n      (rst_pin_n),
+    .rst_sync_n (output_reset_n)
+  );
 
 endmodule

@@ -49,6 +49,8 @@ module mussel_top (
 
   logic reset_n;
   logic link_reset_n;
+  logic input_reset_n;
+  logic output_reset_n;
 
   logic [CORES-1:0] core_in_free;
   logic [CORES-1:0] core_in_valid;
@@ -129,14 +131,17 @@ module mussel_top (
     .rst_sync_n (link_reset_n)
   );
 
-  // ready and valid drop as soon as the reset is asserted
-  assign ch_ready = distributor_ready & reset_n;
-  assign dec_valid = reorder_valid & reset_n;
-  assign fb_valid = fallback_valid & reset_n;
+  // ready and valid drop as soon as the reset is asserted, each gated by a synchronizer on its own
+  // edge. these may release a cycle apart from u_reset_sync, which is harmless because ch_ready then
+  // still waits for a configuration transfer and the valids for a decoded frame
+  assign ch_ready = distributor_ready & input_reset_n;
+  assign dec_valid = reorder_valid & output_reset_n;
+  assign fb_valid = fallback_valid & output_reset_n;
 
   mussel_distributor u_distributor (
     .clk              (clk),
     .rst_n            (reset_n),
+    .rst_pin_n        (rst_n),
     .scan_en          (scan_en),
     .config_valid     (config_valid),
     .config_limit     (config_limit),
@@ -159,7 +164,8 @@ module mussel_top (
     .cfg_fallback     (cfg_fallback),
     .cfg_seed         (cfg_seed),
     .cfg_threshold    (cfg_threshold),
-    .framing_errors   (framing_errors)
+    .framing_errors   (framing_errors),
+    .input_reset_n    (input_reset_n)
   );
 
   mussel_core u_core0 (
@@ -320,6 +326,7 @@ module mussel_top (
   mussel_reorder u_reorder (
     .clk               (clk),
     .rst_n             (reset_n),
+    .rst_pin_n         (rst_n),
     .scan_en           (scan_en),
     .grant_valid       (grant_valid),
     .grant_slot        (grant_sequence[1:0]),
@@ -336,6 +343,7 @@ module mussel_top (
     .dec_data          (dec_data),
     .dec_last          (dec_last),
     .dec_status        (dec_status),
+    .output_reset_n    (output_reset_n),
     .oldest            (oldest),
     .output_done       (output_done),
     .output_failed     (output_failed),
