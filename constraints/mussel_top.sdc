@@ -84,8 +84,10 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 # scan ports, south edge
 # The tester takes 4,000 ps of the 10 ns shift cycle on each side. Chains 0 to
 # 38 are on clk and chain 39 on hclk, so each end is timed against its own
-# clock and scan_en against both. In function the chain ends still sit on
-# flops and partition pins, so they are timed against half a period.
+# clock and scan_en against both. In function the chain ends carry no data,
+# because scan_en is held low, but they still sit on flops and partition pins:
+# they are kept timed with 100 ps outside, since a chain end may have to cross
+# from a partition pin in the centre to the south edge.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 39} {incr chain} {
@@ -104,9 +106,9 @@ if {$sdc_mode eq "shift"} {
   set_output_delay {*}$fabric -max 4000 [get_ports {scan_out[39]}]
   set_output_delay {*}$fabric -min 0 [get_ports {scan_out[39]}]
 } else {
-  set_input_delay {*}$outside -max 470 [get_ports $core_scan_in]
+  set_input_delay {*}$outside -max 100 [get_ports $core_scan_in]
   set_input_delay {*}$outside -min 0 [get_ports $core_scan_in]
-  set_output_delay {*}$outside -max 470 [get_ports $core_scan_out]
+  set_output_delay {*}$outside -max 100 [get_ports $core_scan_out]
   set_output_delay {*}$outside -min 0 [get_ports $core_scan_out]
   set_input_delay {*}$fabric -max 1250 [get_ports {scan_in[39]}]
   set_input_delay {*}$fabric -min 0 [get_ports {scan_in[39]}]

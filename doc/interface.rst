@@ -114,9 +114,10 @@ sender that resumes in mid-frame after a reset loses only the partial frame.
 ``ch_ready`` is low while the core domain is in reset, and after the
 synchronized reset is released it stays low until the configuration has been
 transferred from the register block (see `Configuration transfer`_). It is also
-low while the distributor's input register holds a word that no core can take
-yet, which happens only when a word opens a frame and no core offers a free
-channel buffer. Inside an accepted frame no core ever stalls the input.
+low while the distributor's two input registers are full, which happens only
+when a word opens a frame and no core offers a free channel buffer: that word
+waits, one more word is taken behind it, and ``ch_ready`` then falls. Inside an
+accepted frame no core ever stalls the input once its word 2 has been taken.
 
 Decoded output
 --------------

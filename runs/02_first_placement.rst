@@ -48,9 +48,29 @@ it. With that and the top netlist resynthesized, detailed placement gives
 The remaining paths are the counter path (-2 ps), ``scan_in`` into
 ``u_core0`` and the ``fb_ready`` fan-out.
 
-The counter events are to be registered in the east band and the east-edge
-valids gated by a reset synchronizer of their own, so that no path crosses
-the die in one cycle.
+The RTL was then changed so that no path to a port or counter crosses the die
+in one cycle: the counter events are registered where they arrive and each
+count adds in 16-bit halves, ``dec_valid`` and ``fb_valid`` are gated by a
+reset synchronizer in the east band and ``ch_ready`` by one in the west, the
+ready inputs reach one gate, and the grant's checks are registered a cycle
+ahead. Top synthesis went from -14.9 ps to +126.9 ps by its estimate.
+
+The next placement missed by 114 ps on a single kind of path: the chain ends
+of the partitions' scan chains to the south-edge ``scan_out`` pins, timed in
+function against 470 ps outside::
+
+  Startpoint: u_core2 (rising edge-triggered flip-flop clocked by clk)
+  Endpoint: scan_out[16] (output port clocked by clk)
+  ...
+                               -114.00   slack (VIOLATED)
+
+In function ``scan_en`` is held low and the chain ends carry no data, and the
+partitions' chain ends lie at the horizontal channel, 150 um from the south
+edge. Their function-mode budget outside was set to 100 ps, which keeps them
+timed; in shift they keep 4,000 ps of the 10 ns cycle. Detailed placement then
+gives +109 ps with no negative endpoint and 2 ps of hold to repair. The
+``scan_en`` net still breaks the 320 ps slew limit at the pass-through's scan
+flops (467 ps), which the repair after the clock tree must buffer.
 
 The top has 12,100 placed cells of its own (2,056 um²) and 7,484 taps and end
 caps. Its grid lands stacked vias on all 4 x 545 partition pads, and M9 has 15

@@ -71,6 +71,16 @@ figure that rests on the SRAM abstracts (typical view only) is an estimate.
      - 68,540 (2,274 own cells)
      - `First placement <02_first_placement.rst>`_
    * - 6
+     - ``mussel_top``
+     - detailed placement, RTL of 28cfa8d and a 100 ps scan budget in function
+     - +109
+     - 0
+     - -2
+     - –
+     - –
+     - 68,566 (2,300 own cells)
+     - `First placement <02_first_placement.rst>`_
+   * - 7
      - both
      - mutants
      - –

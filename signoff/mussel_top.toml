@@ -70,8 +70,8 @@ driver = "BUFx4_ASAP7_75t_L"
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.47]
-output_ns = [0.0, 0.47]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
