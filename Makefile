@@ -55,28 +55,28 @@ bench:
 
 # sign-off groups that need only the sources
 .PHONY: function-core function-top mutants-core mutants-top
-function-core:
+function-core: macro-views
 	signoff run signoff/mussel_core.toml --only lock,design,bench --out $(CI_OUT)/function_core
-function-top:
+function-top: macro-views
 	signoff run signoff/mussel_top.toml --only lock,design,bench --out $(CI_OUT)/function_top
-mutants-core:
+mutants-core: macro-views
 	signoff run signoff/mussel_core.toml --only mutants --out $(CI_OUT)/mutants_core
-mutants-top:
+mutants-top: macro-views
 	signoff run signoff/mussel_top.toml --only mutants --out $(CI_OUT)/mutants_top
 
 # early sign-off: the partition on its globally placed layout, the top on its netlist
 .PHONY: early early-core early-top
 early: early-core early-top
-early-core: $(abspath build)/mussel_core/results/asap7/mussel_core/base/3_3_place_gp.def
+early-core: $(abspath build)/mussel_core/results/asap7/mussel_core/base/3_3_place_gp.def macro-views
 	signoff run signoff/mussel_core.toml --early $< --out $(CI_OUT)/early_core
-early-top: build/mussel_top/synth/synth.v
+early-top: build/mussel_top/synth/synth.v macro-views
 	signoff run signoff/mussel_top.toml --early $< --out $(CI_OUT)/early_top
 
 # every landing: the function checks beside the partition's flow through
 # global placement, then its equivalence and the early runs
 .PHONY: ci ci-function ci-layout
 ci:
-	$(MAKE) --no-print-directory model-check cases-check macro-views-check
+	$(MAKE) --no-print-directory model-check cases-check macro-views-check macro-views
 	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-function ci-layout
 
 ci-function:
