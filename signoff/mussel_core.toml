@@ -2,6 +2,11 @@ include = "signoff/mussel_core.limits.toml"
 design = "designs/mussel_core.json"
 patience = 3
 
+# the workload whose activity gives power and drop: the power virus at limit 8,
+# or its limit-4 twin with -D workload=workload4
+[vars]
+workload = "workload"
+
 [files]
 synth = "build/mussel_core/synth/synth.v"
 def = "build/mussel_core/final/6_final.def"
@@ -51,3 +56,9 @@ input_ns = [0.0, 0.507]
 output_ns = [0.0, 0.507]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+[power]
+mode = "func"
+workload = "test=$workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"

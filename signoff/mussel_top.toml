@@ -2,6 +2,11 @@ include = "signoff/mussel_top.limits.toml"
 design = "design.json"
 patience = 4
 
+# the workload whose activity gives power and drop: the power virus at limit 8,
+# or its limit-4 twin with -D workload=workload4
+[vars]
+workload = "workload"
+
 [files]
 synth = "build/mussel_top/synth/synth.v"
 def = "build/mussel_top/final/6_final.def"
@@ -122,3 +127,9 @@ input_ns = [0.0, 1.25]
 output_ns = [0.0, 1.25]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+[power]
+mode = "func"
+workload = "test=$workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
