@@ -34,6 +34,9 @@ FAIL_LIMIT = DEFAULT.limit
 VIRUS = Config(limit=8, fallback=0, thresholds=thresholds([2]))
 VIRUS4 = Config(limit=4, fallback=0, thresholds=thresholds([2]))
 CONFIG_B = Config(limit=5, fallback=1, seed=0x0BADF00D, thresholds=thresholds([-2, -1, 0, 0, -1]))
+# every energy from -5 to +5 meets a threshold equal to it and one above it, and -5 one below it. in this order
+# each result of each case of the rule (see case_results) decides some flip of the fail frames
+EXTREME = Config(limit=15, fallback=1, thresholds=thresholds([3, -6, 5, -4, -1, 6, 4, -2, -3, 0, 2, 1, -5, 6, 5]))
 
 
 # channel words and hex files
@@ -173,6 +176,63 @@ def failing_frame(generator, config=DEFAULT):
     return signs, reliability
 
 
+# cases of the rule
+
+def case_visits(signs, reliability, config):
+    # lane visits of each case {disagree, reliable, unsatisfied count}, by iteration and perturbation bit
+    rows, index = ldpc.code()
+    signs = np.asarray(signs, dtype=np.uint8)
+    reliable = np.asarray(reliability, dtype=np.intp)
+    decisions = signs.copy()
+    checks = ldpc.syndrome(signs)
+    limit = config.iteration_limit()
+    random_bits = ldpc.perturbation(config.seed, limit)
+    visits = np.zeros((limit, 16, 2), dtype=np.int64)
+
+    for iteration in range(1, limit + 1):
+        below, equal = case_results(config.threshold(iteration))
+        for column in range(COLUMN_BLOCKS):
+            column_rows = rows[column][:, None]
+            column_index = index[column]
+            perturb = random_bits[COLUMN_BLOCKS * (iteration - 1) + column].astype(np.intp)
+            unsatisfied = checks[column_rows, column_index].sum(axis=0, dtype=np.intp)
+            disagree = (decisions[column] ^ signs[column]).astype(np.intp)
+            case_index = 8 * disagree + 4 * reliable[column] + unsatisfied
+            np.add.at(visits[iteration - 1], (case_index, perturb), 1)
+
+            flip = (below[case_index] | (equal[case_index] & (perturb == 1))).astype(np.uint8)
+            decisions[column] ^= flip
+            checks[column_rows, column_index] ^= flip
+        if not checks.any():
+            return visits[:iteration], decisions
+    return visits, decisions
+
+
+# energy of each case below and equal to the threshold, as the core tabulates them
+def case_results(threshold):
+    energy = np.array([(-1 if index & 8 else 1) * (2 if index & 4 else 1) + 3 - 2 * (index & 3)
+                       for index in range(16)])
+    return energy < threshold, energy == threshold
+
+
+def decisive_visits(frames, config, outcomes):
+    # for each result (below, equal), case and forced value: visits whose flip the forced result would change
+    counts = np.zeros((2, 16, 2), dtype=np.int64)
+    for (signs, reliability), outcome in zip(frames, outcomes):
+        visits, decisions = case_visits(signs, reliability, config)
+        expect(np.array_equal(decisions, outcome.decisions), "case_visits departs from the decoder")
+        for iteration in range(len(visits)):
+            below, equal = case_results(config.threshold(iteration + 1))
+            for entry in range(16):
+                for perturb in (0, 1):
+                    count = visits[iteration, entry, perturb]
+                    if not (equal[entry] and perturb):
+                        counts[0, entry, 1 - int(below[entry])] += count
+                    if perturb and not below[entry]:
+                        counts[1, entry, 1 - int(equal[entry])] += count
+    return counts
+
+
 # case sets
 
 def converge_frames():
@@ -228,7 +288,8 @@ def write_all(directory):
     results["converge"] = write_case(directory, "converge", DEFAULT, converge)
     expect(not any(outcome.failed for outcome in results["converge"]), "converge: a frame failed")
 
-    results["fail"] = write_case(directory, "fail", DEFAULT, fail_frames())
+    fail = fail_frames()
+    results["fail"] = write_case(directory, "fail", DEFAULT, fail)
     expect([outcome.failed for outcome in results["fail"]] == [True, False] * 4,
            "fail: failed and converged frames do not alternate")
 
@@ -247,9 +308,14 @@ def write_all(directory):
                   for first, second in zip(results["converge"], results["cfgb"]))
     expect(changed >= 4, f"cfgb: only {changed} frames differ from converge")
 
+    results["extreme"] = write_case(directory, "extreme", EXTREME, fail)
+    expect(all(outcome.failed for outcome in results["extreme"]), "extreme: a frame converged")
+    decisive = decisive_visits(fail, EXTREME, results["extreme"])
+    expect(decisive.min() > 0, f"extreme: {int((decisive == 0).sum())} forced results of the rule change no flip")
+
     for name in results:
         verify_case(directory, name)
-    return results
+    return results, int(decisive.min())
 
 
 def convergence(error_rates, frames_per_rate):
@@ -280,7 +346,7 @@ def main():
     arguments = parser.parse_args()
 
     try:
-        results = write_all(arguments.output)
+        results, decisive = write_all(arguments.output)
     except CaseError as error:
         print(f"ERROR: {error}")
         return 1
@@ -289,6 +355,7 @@ def main():
         iterations = [outcome.iterations for outcome in outcomes]
         failed = sum(outcome.failed for outcome in outcomes)
         print(f"{name:9s} {len(outcomes):2d} frames, {failed:2d} failed, iterations {iterations}, checked")
+    print(f"extreme: each result of each case of the rule, forced to 0 or 1, changes at least {decisive} flips")
 
     for name in ("virus", "virus4"):
         per_cycle, per_visit = flip_rate(results[name])

@@ -3,7 +3,7 @@
 module mussel_tb;
 
   // case sets
-  localparam int SETS = 6;
+  localparam int SETS = 7;
   localparam int MAX_FRAMES = 24;
   localparam int BLOCKS = 144;
   localparam int USER_BLOCKS = 128;
@@ -15,6 +15,7 @@ module mussel_tb;
   localparam int VIRUS = 3;
   localparam int VIRUS4 = 4;
   localparam int CFGB = 5;
+  localparam int EXTREME = 6;
   localparam logic [3:0] NO_SET = 4'hF;
   localparam int NONE = -1;
 
@@ -182,9 +183,9 @@ module mussel_tb;
   logic [63:0] decision_memory [0:SETS*SET_WORDS-1];
   logic [31:0] status_memory [0:SETS*MAX_FRAMES-1];
   logic [63:0] config_memory [0:SETS*5-1];
-  string set_names [SETS] = '{"converge", "fail", "mixed", "virus", "virus4", "cfgb"};
-  int set_input [SETS] = '{CONVERGE, FAIL, MIXED, VIRUS, VIRUS, CONVERGE};
-  int set_sizes [SETS] = '{16, 8, 12, 24, 24, 16};
+  string set_names [SETS] = '{"converge", "fail", "mixed", "virus", "virus4", "cfgb", "extreme"};
+  int set_input [SETS] = '{CONVERGE, FAIL, MIXED, VIRUS, VIRUS, CONVERGE, FAIL};
+  int set_sizes [SETS] = '{16, 8, 12, 24, 24, 16, 8};
   int set_frames [SETS];
   config_t set_config [SETS];
 
@@ -241,7 +242,7 @@ module mussel_tb;
   realtime dec_last_times [$];
 
   // frames checked against each case set, and those whose configuration was left open
-  int checked [SETS] = '{0, 0, 0, 0, 0, 0};
+  int checked [SETS] = '{0, 0, 0, 0, 0, 0, 0};
   int checked_open = 0;
 
   // counters as the registers must report them
@@ -413,6 +414,9 @@ module mussel_tb;
     end
     if (result_for(CONVERGE, 0, set_config[CFGB]) != CFGB) begin
       fatal("case set cfgb does not decode under a configuration of its own");
+    end
+    if (result_for(FAIL, 0, set_config[EXTREME]) != EXTREME) begin
+      fatal("case set extreme does not decode under a configuration of its own");
     end
   endtask
 
@@ -1600,7 +1604,8 @@ module mussel_tb;
 
   task automatic run_fail();
     config_t fallback_off;
-    max_cycles = 25000;
+    int fallback_before;
+    max_cycles = 30000;
     channel_idle_percent = 10;
     set_receivers(70, 40);
     power_on();
@@ -1620,6 +1625,20 @@ module mussel_tb;
     finish_traffic(15000);
     if (fallback_frames < 3) begin
       error($sformatf("only %0d frames left fb_", fallback_frames));
+    end
+    check_counters();
+
+    // thresholds from -6 to +6 at limit 15, so that every energy meets a threshold equal to it and one above it
+    ahb_configure(set_config[EXTREME]);
+    ahb_commit();
+    set_receivers(90, 80);
+    fallback_before = fallback_frames;
+    for (int f = 0; f < set_frames[EXTREME]; f++) begin
+      send_frame(FAIL, f, 0);
+    end
+    finish_traffic(20000);
+    if (fallback_frames - fallback_before != set_frames[EXTREME]) begin
+      error($sformatf("%0d of the %0d frames at limit 15 left fb_", fallback_frames - fallback_before, set_frames[EXTREME]));
     end
     check_counters();
   endtask
@@ -1962,6 +1981,7 @@ module mussel_tb;
   task automatic run_fallback_order();
     index_list_t failing;
     index_list_t quick;
+    int output_before;
     max_cycles = 30000;
     channel_idle_percent = 0;
     set_receivers(100, 50);
@@ -1992,6 +2012,18 @@ module mussel_tb;
       send_frame(FAIL, f, 0);
       send_frame(MIXED, quick[f % quick.size()], 0);
     end
+    finish_traffic(15000);
+    check_counters();
+
+    // fb_ready held low with a failed frame in the buffer: the frames behind it need no buffer and still leave dec_
+    set_receivers(100, 0);
+    output_before = model_frame_count;
+    send_frame(FAIL, failing[0], 0);
+    foreach (quick[i]) begin
+      send_frame(MIXED, quick[i], 0);
+    end
+    wait_output(output_before + 1 + quick.size(), 6000);
+    set_receivers(100, 100);
     finish_traffic(15000);
     check_counters();
   endtask
@@ -2070,8 +2102,8 @@ module mussel_tb;
     endcase
     $display("%s: %0d frames out on dec_, %0d on fb_, %0d pass-through beats, %0d clk cycles",
              test_name, dec_last_cycles.size(), fallback_frames, pass_beats, clk_cycle);
-    $display("frames checked: converge %0d, fail %0d, mixed %0d, virus %0d, virus4 %0d, cfgb %0d, %0d of them taken while a configuration was crossing",
-             checked[CONVERGE], checked[FAIL], checked[MIXED], checked[VIRUS], checked[VIRUS4], checked[CFGB], checked_open);
+    $display("frames checked: converge %0d, fail %0d, mixed %0d, virus %0d, virus4 %0d, cfgb %0d, extreme %0d, %0d of them taken while a configuration was crossing",
+             checked[CONVERGE], checked[FAIL], checked[MIXED], checked[VIRUS], checked[VIRUS4], checked[CFGB], checked[EXTREME], checked_open);
     if (error_count == 0) begin
       $display("BENCH PASS");
     end

@@ -181,7 +181,7 @@ def test_basematrix_selftest_passes():
     assert basematrix.selftest() == 0
 
 
-@pytest.mark.parametrize("name", ["converge", "fail", "mixed", "virus", "virus4", "cfgb"])
+@pytest.mark.parametrize("name", ["converge", "fail", "mixed", "virus", "virus4", "cfgb", "extreme"])
 def test_case_files_match_decoder(name):
     assert gen_cases.verify_case(gen_cases.CASES, name) > 0
 
