@@ -14,6 +14,7 @@ help:
 	@echo "make core-place      the partition through detailed placement (top-place for the top)"
 	@echo "make check-core-floorplan  the partition through global placement, held to the floorplan"
 	@echo "make early           early sign-off of both levels' constraints"
+	@echo "make own-checks      four-state reset, scan shift, Vt mix, outline and flat timing (CHECK_STAGE=6_final: routed)"
 
 # A checkout is laid anew with new dates, so a stage's inputs are counted by
 # content: the stamp STAMPS/NAME.sha of the files in STAMP_FILES_NAME is
@@ -89,3 +90,5 @@ ci-layout:
 include tools/tools.mk
 include macros/macros.mk
 include flow/layout.mk
+include scripts/checks.mk
+include tools/checks.mk

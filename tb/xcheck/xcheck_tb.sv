@@ -194,7 +194,7 @@ module xcheck_tb;
   initial begin
     $timeformat(-9, 3, " ns", 0);
 
-    // both resets, clocks running; checks start once both are released
+    // both resets with the clocks running, checked from their release
     repeat (4) @(posedge hclk);
     hresetn <= 1'b1;
     repeat (RESET_CYCLES) @(posedge clk);

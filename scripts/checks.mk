@@ -1,0 +1,57 @@
+# checked layouts: placed, or routed with CHECK_STAGE=6_final
+CHECKS := build/checks
+CHECK_STAGE ?= 3_place
+check_results = $(abspath build)/$(1)/results/asap7/$(1)/base
+CHECK_ODB_mussel_core ?= $(call check_results,mussel_core)/$(CHECK_STAGE).odb
+CHECK_ODB_mussel_top ?= $(call check_results,mussel_top)/$(CHECK_STAGE).odb
+CHECK_DEF_mussel_core ?= $(call check_results,mussel_core)/$(CHECK_STAGE).def
+CHECK_DEF_mussel_top ?= $(call check_results,mussel_top)/$(CHECK_STAGE).def
+CHECK_NETLIST_mussel_core ?= $(CHECKS)/netlists/mussel_core.v
+CHECK_NETLIST_mussel_top ?= $(CHECKS)/netlists/mussel_top.v
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+.PHONY: own-checks vt-check outline-check
+own-checks: xcheck scan-check vt-check outline-check flat-timing
+
+# vt mix of each level
+vt-check: $(CHECK_DEF_mussel_core) $(CHECK_DEF_mussel_top)
+	python3 scripts/check_vt.py mussel_core=$(CHECK_DEF_mussel_core) mussel_top=$(CHECK_DEF_mussel_top)
+
+# outline ratios and partition utilization
+OUTLINE_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_LEF)/fakeram_256x128.lef macros/ram_1r1w_128x64.lef
+
+outline-check: $(CHECK_DEF_mussel_core) $(CHECK_DEF_mussel_top)
+	python3 scripts/check_outline.py --partition $(CHECK_DEF_mussel_core) --top $(CHECK_DEF_mussel_top) $(OUTLINE_LEFS)
+
+# four-state sources: the package first, then the RTL, macro models and harness
+XCHECK_DIR ?= $(CHECKS)/xcheck
+XCHECK_RTL ?= $(wildcard rtl/core/*_pkg.sv) \
+  $(filter-out %_pkg.sv,$(sort $(wildcard rtl/common/*.sv rtl/core/*.sv rtl/top/*.sv)))
+XCHECK_FILES = $(XCHECK_RTL) macros/fakeram_256x128.v macros/fakeram_256x64.v macros/ram_1r1w_128x64.v \
+  macros/cells/ICGx1_ASAP7_75t_L.v tb/xcheck/xcheck_tb.sv
+
+# scan harness sources of each level, with the partition netlist under the top
+SCAN_MODELS_mussel_core := macros/fakeram_256x128.v macros/ram_1r1w_128x64.v
+SCAN_MODELS_mussel_top := macros/fakeram_256x128.v macros/fakeram_256x64.v macros/ram_1r1w_128x64.v
+SCAN_NETLISTS_mussel_core = $(CHECK_NETLIST_mussel_core)
+SCAN_NETLISTS_mussel_top = $(CHECK_NETLIST_mussel_top) $(CHECK_NETLIST_mussel_core)
+SCAN_DEFINES_mussel_core := +define+SCAN_WIDTH=8
+SCAN_DEFINES_mussel_top := +define+SCAN_WIDTH=40 +define+SCAN_TOP_LEVEL
+
+# chains traced, cell models written and the simulator's file list made
+define scan_prepare
+mkdir -p $(CHECKS)/scan/$(1)
+python3 scripts/check_scan.py trace $(1) $(CHECKS)/scan/$(1) $(SCAN_NETLISTS_$(1))
+python3 scripts/cell_models.py $(KIT_CELL_MODELS) $(CHECKS)/scan/$(1)/cells.v $(SCAN_NETLISTS_$(1))
+printf '%s\n' $(SCAN_DEFINES_$(1)) $(CHECKS)/scan/$(1)/cells.v $(SCAN_MODELS_$(1)) $(SCAN_NETLISTS_$(1)) \
+  tb/scan/scan_tb.sv > $(CHECKS)/scan/$(1)/files.f
+endef
+
+# slow and fast corner views for the flat timing
+FLAT_LIBS_slow = $(wildcard $(addprefix $(KIT_LIB)/asap7sc7p5t_,$(addsuffix _SS_*,AO_LVT AO_SLVT INVBUF_LVT \
+  INVBUF_SLVT OA_LVT OA_SLVT SEQ_LVT SEQ_SLVT SIMPLE_LVT SIMPLE_SLVT)))
+FLAT_LIBS_fast = $(subst _SS_,_FF_,$(FLAT_LIBS_slow))
+FLAT_MACRO_LIBS := build/macros/fakeram_256x128.lib build/macros/fakeram_256x64.lib macros/ram_1r1w_128x64.lib
