@@ -114,6 +114,12 @@ build/%/equiv_placed/result.txt: $$(call placed_database,$$*) build/%/synth/synt
 equiv-core: build/mussel_core/equiv/result.txt
 equiv-core-placed: build/mussel_core/equiv_placed/result.txt
 
+# router settings beyond OpenROAD's own, handed to every layout stage
+# Without a bound the clock tree builder spends skew on timing, which spread
+# the top's registers over 125 ps.
+ROUTER_SETTINGS := $(abspath tools/router_settings.tcl)
+ROUTER_FLOW_VARS := ROUTER_SETTINGS=$(ROUTER_SETTINGS) CTS_ARGS="-max_skew 30"
+
 # macro simulation models
 .PHONY: macro-models
 macro-models:
