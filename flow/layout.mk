@@ -1,4 +1,4 @@
-# layout of mussel_core and mussel_top through placement
+# layout of mussel_core and mussel_top
 
 LAYOUT_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 LAYOUT_BUILD := $(LAYOUT_HOME)/build
@@ -8,7 +8,7 @@ DRAW ?= openroad
 
 layout_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(LAYOUT_HOME)/flow/$(1)/config.mk WORK_HOME=$(LAYOUT_BUILD)/$(1) \
-  NUM_CORES=$(LAYOUT_THREADS) OPENROAD_EXE=$(shell command -v $(PNR))
+  NUM_CORES=$(LAYOUT_THREADS) OPENROAD_EXE=$(shell command -v $(PNR)) $(ROUTER_FLOW_VARS)
 
 CORE_RESULTS := $(LAYOUT_BUILD)/mussel_core/results/asap7/mussel_core/base
 TOP_RESULTS := $(LAYOUT_BUILD)/mussel_top/results/asap7/mussel_top/base
@@ -39,22 +39,55 @@ $(2)/3_3_place_gp.odb: $(2)/2_floorplan.odb
 
 $(2)/3_place.odb: $(2)/3_3_place_gp.odb
 	$$(call layout_flow,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(2)/4_cts.odb: $(2)/3_place.odb $(CLOCK_TREE_SCRIPTS) $(ROUTER_SETTINGS)
+	$$(call layout_flow,$(1)) do-4_1_cts do-4_cts
+
+$(2)/5_1_grt.odb: $(2)/4_cts.odb $(LAYOUT_HOME)/flow/scripts/global_route_post.tcl
+	$$(call layout_flow,$(1)) do-5_1_grt
+
+$(2)/5_2_route.odb: $(2)/5_1_grt.odb
+	$$(call layout_flow,$(1)) do-5_2_route
+
+$(2)/5_3_eco.odb: $(2)/5_2_route.odb $(LAYOUT_HOME)/flow/scripts/eco.tcl
+	$$(call layout_flow,$(1)) run RUN_SCRIPT=$(LAYOUT_HOME)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_3_eco
+
+$(2)/5_route.odb: $(2)/5_3_eco.odb $(LAYOUT_HOME)/flow/scripts/fill.tcl
+	$$(call layout_flow,$(1)) run RUN_SCRIPT=$(LAYOUT_HOME)/flow/scripts/fill.tcl RUN_LOG_NAME_STEM=5_3_fillcell
+	$$(call layout_flow,$(1)) do-5_route do-5_route.sdc
+
+$(2)/6_final.odb $(2)/6_final.def &: $(2)/5_route.odb
+	$$(call layout_flow,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(2)/6_final.gds: $(2)/6_final.def $(4)
+	$$(call layout_flow,$(1)) do-gds
+
+# the files that sign-off and the next level read
+$(LAYOUT_BUILD)/$(1)/final/6_final.%: $(2)/6_final.%
+	mkdir -p $$(dir $$@)
+	cp $$< $$@
 endef
 
-$(eval $(call layout_stages,mussel_core,$(CORE_RESULTS),))
+CLOCK_TREE_SCRIPTS := $(addprefix $(LAYOUT_HOME)/flow/scripts/,clock_tree_pre.tcl clock_tree_post.tcl top_clock_tree_post.tcl)
 
-# the placed partition's abstract and timing models, which the top is placed with
-PARTITION_VIEWS := $(LAYOUT_BUILD)/mussel_core/abstract
-PARTITION_VIEW_FILES := $(PARTITION_VIEWS)/mussel_core.lef $(PARTITION_VIEWS)/mussel_core_slow.lib $(PARTITION_VIEWS)/mussel_core_fast.lib
+$(eval $(call layout_stages,mussel_core,$(CORE_RESULTS)))
 
-$(PARTITION_VIEW_FILES) &: $(CORE_RESULTS)/3_place.odb
-	grep -v '^set_driving_cell' $(CORE_RESULTS)/3_place.sdc > $(CORE_RESULTS)/views.sdc
-	$(call layout_flow,mussel_core) run RUN_SCRIPT=$(LAYOUT_HOME)/flow/scripts/partition_views.tcl \
-	  RUN_LOG_NAME_STEM=views_slow CORNERS=slow PARTITION_VIEWS=$(PARTITION_VIEWS)
-	$(call layout_flow,mussel_core) run RUN_SCRIPT=$(LAYOUT_HOME)/flow/scripts/partition_views.tcl \
-	  RUN_LOG_NAME_STEM=views_fast CORNERS=fast PARTITION_VIEWS=$(PARTITION_VIEWS)
+# The routed partition's abstract and timing models, which the top is laid
+# out with, each model written in a session with its corner alone.
+PARTITION_VIEWS := $(LAYOUT_BUILD)/mussel_core/views
+PARTITION_VIEW_FILES := $(PARTITION_VIEWS)/mussel_core.lef \
+  $(foreach corner,slow typical fast,$(PARTITION_VIEWS)/mussel_core_$(corner).lib)
 
-$(eval $(call layout_stages,mussel_top,$(TOP_RESULTS),$(PARTITION_VIEW_FILES)))
+$(PARTITION_VIEW_FILES) &: $(CORE_RESULTS)/6_final.odb $(LAYOUT_HOME)/flow/scripts/partition_views.tcl
+	grep -v '^set_driving_cell' $(CORE_RESULTS)/6_final.sdc > $(CORE_RESULTS)/views.sdc
+	for corner in slow typical fast; do \
+	  $(call layout_flow,mussel_core) run RUN_SCRIPT=$(LAYOUT_HOME)/flow/scripts/partition_views.tcl \
+	    RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner PARTITION_VIEWS=$(PARTITION_VIEWS) > /dev/null || exit 1; \
+	done
+
+PARTITION_GDS := $(LAYOUT_BUILD)/mussel_core/final/6_final.gds
+
+$(eval $(call layout_stages,mussel_top,$(TOP_RESULTS),$(PARTITION_VIEW_FILES),$(PARTITION_GDS)))
 
 ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
 CORE_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -82,7 +115,7 @@ check-core-floorplan: $(CORE_RESULTS)/3_3_place_gp.def $(CORE_RESULTS)/3_3_place
 check-top-floorplan: $(TOP_RESULTS)/3_place.def $(TOP_RESULTS)/3_3_place_gp.checked
 	python3 $(LAYOUT_HOME)/scripts/check_floorplan.py mussel_top $< $(LAYOUT_HOME)/flow/mussel_top/config.mk $(TOP_LEFS)
 
-# pictures of the placed levels
+# pictures of the placed and routed levels
 draw = LEFS="$(1)" DEF=$(2) PICTURE=$(3) PICTURE_WIDTH=$(4) QT_QPA_PLATFORM=offscreen \
   $(DRAW) -no_init -gui -exit $(LAYOUT_HOME)/flow/scripts/picture.tcl > $(basename $(3)).log 2>&1
 
@@ -98,13 +131,32 @@ runs/mussel_top_small.png: $(TOP_RESULTS)/3_place.def $(LAYOUT_HOME)/flow/script
 	$(call draw,$(TOP_LEFS),$<,$(LAYOUT_BUILD)/mussel_top/small.png,360)
 	cp $(LAYOUT_BUILD)/mussel_top/small.png $@
 
-.PHONY: layout-pictures
-layout-pictures: runs/mussel_core_placed.png runs/mussel_top_placed.png runs/mussel_top_small.png
+runs/mussel_core_routed.png: $(LAYOUT_BUILD)/mussel_core/final/6_final.def $(LAYOUT_HOME)/flow/scripts/picture.tcl
+	$(call draw,$(CORE_LEFS),$<,$(LAYOUT_BUILD)/mussel_core/routed.png,900)
+	cp $(LAYOUT_BUILD)/mussel_core/routed.png $@
 
-.PHONY: core-floorplan core-global-place core-place core-views top-floorplan top-place
+runs/mussel_top_routed.png: $(LAYOUT_BUILD)/mussel_top/final/6_final.def $(LAYOUT_HOME)/flow/scripts/picture.tcl
+	$(call draw,$(TOP_LEFS),$<,$(LAYOUT_BUILD)/mussel_top/routed.png,1200)
+	cp $(LAYOUT_BUILD)/mussel_top/routed.png $@
+
+.PHONY: layout-pictures
+layout-pictures: runs/mussel_core_placed.png runs/mussel_top_placed.png runs/mussel_top_small.png \
+  runs/mussel_core_routed.png runs/mussel_top_routed.png
+
+.PHONY: core-floorplan core-global-place core-place core-cts core-global-route core-route core-final core-views
 core-floorplan: $(CORE_RESULTS)/2_floorplan.def
 core-global-place: $(CORE_RESULTS)/3_3_place_gp.def
 core-place: $(CORE_RESULTS)/3_place.def
+core-cts: $(CORE_RESULTS)/4_cts.odb
+core-global-route: $(CORE_RESULTS)/5_1_grt.odb
+core-route: $(CORE_RESULTS)/5_route.odb
+core-final: $(LAYOUT_BUILD)/mussel_core/final/6_final.def $(LAYOUT_BUILD)/mussel_core/final/6_final.gds
 core-views: $(PARTITION_VIEW_FILES)
+
+.PHONY: top-floorplan top-place top-cts top-global-route top-route top-final
 top-floorplan: $(TOP_RESULTS)/2_floorplan.def
 top-place: $(TOP_RESULTS)/3_place.def
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-global-route: $(TOP_RESULTS)/5_1_grt.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(LAYOUT_BUILD)/mussel_top/final/6_final.def $(LAYOUT_BUILD)/mussel_top/final/6_final.gds

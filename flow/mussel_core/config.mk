@@ -15,6 +15,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # DFFHQx4 has no scan twin. The platform assigns this list after the design's
 # configuration, so only an override keeps the addition.
@@ -52,6 +53,17 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(MUSSEL_HOME)/flow/scripts/scan_stitch.tcl
 export SCAN_CHAINS = clk {0 1 2 3 4 5 6 7}
 
+# clock tree, then repair against the port budgets that the tree sets
+export MUSSEL_SDC = $(SDC_FILE)
+export PRE_CTS_TCL = $(MUSSEL_HOME)/flow/scripts/clock_tree_pre.tcl
+export POST_CTS_TCL = $(MUSSEL_HOME)/flow/scripts/clock_tree_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
+export POST_GLOBAL_ROUTE_TCL = $(MUSSEL_HOME)/flow/scripts/global_route_post.tcl
+
+# final database and GDS; the decision memories have no layout
+export GDS_ALLOW_EMPTY = fakeram_.*|ram_1r1w_.*

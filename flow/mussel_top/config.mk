@@ -9,11 +9,11 @@ export DESIGN_NICKNAME = mussel_top
 export SYNTH_NETLIST_FILES = $(MUSSEL_BUILD)/mussel_top/synth/synth.v
 export SDC_FILE = $(MUSSEL_HOME)/flow/mussel_top/flow.sdc
 
-# libraries, with the placed partition's abstract
+# libraries, with the routed partition's views
 export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
-export PARTITION_VIEWS = $(MUSSEL_BUILD)/mussel_core/abstract
+export PARTITION_VIEWS = $(MUSSEL_BUILD)/mussel_core/views
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PARTITION_VIEWS)/mussel_core_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PARTITION_VIEWS)/mussel_core_fast.lib
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -31,7 +31,7 @@ export DIE_AREA = 0 0 269.676 323.73
 export CORE_AREA = 0.108 0.27 269.568 323.46
 export WEST_BAND = 15.0
 export CHANNEL_WIDTH = 12.0
-export FENCE_DENSITY = 0.5
+export FENCE_DENSITY = 0.35
 export MACRO_PLACEMENT_TCL = $(MUSSEL_HOME)/flow/scripts/top_macros.tcl
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 0.54
@@ -57,6 +57,21 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(MUSSEL_HOME)/flow/scripts/scan_stitch.tcl
 export SCAN_CHAINS = clk {32 33 34 35 36 37 38} hclk {39}
 
+# clock trees, then repair against the port budgets that the trees set
+export MUSSEL_SDC = $(SDC_FILE)
+export PRE_CTS_TCL = $(MUSSEL_HOME)/flow/scripts/clock_tree_pre.tcl
+export POST_CTS_TCL = $(MUSSEL_HOME)/flow/scripts/top_clock_tree_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 5
+# Sign-off read a pass-through input 6% slower than the flow's last repair.
+export SLEW_MARGIN = 10
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export POST_GLOBAL_ROUTE_TCL = $(MUSSEL_HOME)/flow/scripts/global_route_post.tcl
+
+# final database and GDS, with the partition's own layout; the SRAMs have none
+export PRE_FINAL_REPORT_TCL = $(MUSSEL_HOME)/flow/scripts/top_final_rc.tcl
+export ADDITIONAL_GDS = $(MUSSEL_BUILD)/mussel_core/final/6_final.gds
+export GDS_ALLOW_EMPTY = fakeram_.*|ram_1r1w_.*

@@ -33,8 +33,12 @@ set decision_width [expr {[$decision_master getWidth] / double($dbu)}]
 set decision_height [expr {[$decision_master getHeight] / double($dbu)}]
 set buffer_height [expr {[$buffer_master getHeight] / double($dbu)}]
 
+# The lowest pins of a decision memory stand 0.048 um above its edge, which
+# an abutting channel buffer would leave no room to reach, so the two are
+# kept ten M4 tracks apart.
+set stack_gap 0.48
 set decision_y [expr {floor(($core_top - $decision_height) / $snap) * $snap}]
-set buffer_y [expr {floor(($decision_y - $buffer_height) / $snap) * $snap}]
+set buffer_y [expr {floor(($decision_y - $stack_gap - $buffer_height) / $snap) * $snap}]
 set east_x [expr {$core_right - $decision_width}]
 
 # west column, mirrored

@@ -1,12 +1,13 @@
-# Views of the placed partition for the top: the LEF abstract and one timing
-# model for the single corner named in CORNERS. A session with both corners
+# Views of the routed partition for the top: the LEF abstract and one timing
+# model for the single corner named in CORNERS. A session with several corners
 # loaded would give the fast model the slow clock-to-output. The constraints
-# are the placed ones without driving cells, which the model would otherwise
+# are the final ones without driving cells, which the model would otherwise
 # count into every arc.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb views.sdc
-estimate_parasitics -placement
+load_design 6_final.odb views.sdc
+read_spef $::env(RESULTS_DIR)/6_final.spef
+set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 set corner [lindex $::env(CORNERS) 0]

@@ -90,6 +90,22 @@ proc drop_dangling {net} {
   }
 }
 
+# Port buffering ran before the chains existed, so each chain end gets a port
+# buffer of the same kind as the other outputs have.
+set port_buffer ""
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal] && [string match BUF* [$master getName]]} {
+      set port_buffer $master
+    }
+  }
+}
+if {$port_buffer eq ""} {
+  utl::error FLW 914 "no buffered output port to take the port buffer from"
+}
+
 set band [expr {round(4.32 * $dbu)}]
 dict for {domain bits} $::env(SCAN_CHAINS) {
   if {![dict exists $flops $domain]} {
@@ -155,7 +171,19 @@ dict for {domain bits} $::env(SCAN_CHAINS) {
     set old [$scan_out getNet]
     $scan_out disconnect
     drop_dangling $old
-    $scan_out connect $previous
+    set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$bit"]
+    set port_net [odb::dbNet_create $block "scan_out_port_$bit"]
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $previous
+      } elseif {[$iterm isOutputSignal]} {
+        $iterm connect $port_net
+      }
+    }
+    $scan_out connect $port_net
+    set pin_box [[lindex [$scan_out getBPins] 0] getBBox]
+    $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
     utl::info FLW 913 "chain $bit on $domain: [llength $order] flops"
   }
 }

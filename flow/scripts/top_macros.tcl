@@ -33,11 +33,15 @@ foreach inst [concat [macros_of $block fakeram_256x64] [macros_of $block fakeram
 set fallback [lsort -command {apply {{a b} {expr {[[$b getMaster] getHeight] - [[$a getMaster] getHeight]}}}} $fallback]
 set stack [list [lindex $fallback 0] {*}$reorder [lindex $fallback 1]]
 
+# Abutting SRAMs leave the lowest pins and the M4 supply stripes of one too
+# close to the edge of the next, so the stack keeps ten M4 tracks between
+# neighbours.
+set stack_gap 0.48
 set reorder_height [expr {[[[lindex $reorder 0] getMaster] getHeight] / double($dbu)}]
-set y [expr {$crossing_y + $reorder_height + [[[lindex $stack 0] getMaster] getHeight] / double($dbu)}]
+set y [expr {$crossing_y + $reorder_height + $stack_gap * 2.5 + [[[lindex $stack 0] getMaster] getHeight] / double($dbu)}]
 foreach inst $stack {
   set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
-  set y [expr {$y - [[$inst getMaster] getHeight] / double($dbu)}]
+  set y [expr {$y - [[$inst getMaster] getHeight] / double($dbu) - $stack_gap}]
   place_macro -macro_name [$inst getName] -location [list [expr {$core_right - $width}] [expr {round($y / $pitch) * $pitch}]] -orientation R0 -exact
 }
 
@@ -45,13 +49,18 @@ foreach inst $stack {
 # synchronizer west of the partitions, the output units between them and the
 # SRAMs, and the pass-through in the vertical channel clear of the crossing.
 # The band fences are centred on the horizontal channel and only as tall as
-# their cells need at FENCE_DENSITY, so that wide buses stay compact. Repair
+# their cells need at FENCE_DENSITY, so that wide buses stay compact. The
+# register block has a fence of its own at the north end of the west band,
+# under its AHB pins, because its buses dropping into the centred fence
+# crowded the band's corner past what detailed routing could clear. Repair
 # buffers join no fence, and the rest of each band, the horizontal channel and
 # the margins stay open to them.
 set sram_x [expr {$core_right - [[[lindex $stack 0] getMaster] getWidth] / double($dbu)}]
 set halo 1.0
 set bands [list \
-  west_band {u_*reset_sync.* u_distributor.* u_config_link.* u_register_block.*} \
+  west_band {u_*reset_sync.* u_distributor.* u_config_link.*} \
+    [list $core_left [expr {$west_x - $halo}]] \
+  register_band {u_register_block.*} \
     [list $core_left [expr {$west_x - $halo}]] \
   east_band {u_drain_control.* u_reorder.* u_fallback_buffer.*} \
     [list [expr {$east_x + $partition_width + $halo}] [expr {$sram_x - $halo}]] \
@@ -75,6 +84,9 @@ foreach {name patterns columns} $bands {
   lassign $columns left right
   if {$name eq "pass_through"} {
     set boxes [list [list $left $north_y $right $core_top] [list $left $core_bottom $right [expr {$south_y + $partition_height}]]]
+  } elseif {$name eq "register_band"} {
+    set height [expr {$area / ($right - $left) / $::env(FENCE_DENSITY)}]
+    set boxes [list [list $left [expr {$core_top - $height}] $right $core_top]]
   } else {
     set half_height [expr {$area / ($right - $left) / $::env(FENCE_DENSITY) / 2}]
     set boxes [list [list $left [expr {max($core_bottom, $crossing_y - $half_height)}] $right [expr {min($core_top, $crossing_y + $half_height)}]]]

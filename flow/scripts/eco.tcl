@@ -1,0 +1,78 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Extraction reaches timing only through a SPEF, read for every corner.
+proc extract_routed {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+# timing on the routed wires
+define_process_corner -ext_model_index 0 X
+extract_routed $::env(RESULTS_DIR)/5_3_eco_before.spef
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# cells as they stand, to find what the repair touches
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Repair round on the extracted wires. The hold margin before routing covered
+# the wires to come, so the round keeps 5 ps of hold and 10 ps of setup in
+# hand, about what sign-off's extraction has been seen to take (a top at
+# +0.3 ps and +9.8 ps here read -0.7 ps and +4.2 ps there). Setup is repaired
+# in the same call, because the hold buffers of a port path can push it past
+# its setup budget.
+global_route -start_incremental
+repair_design_helper
+repair_timing -setup_margin 10 -hold_margin 5 -verbose
+detailed_placement
+
+# Hold buffers that land away from their loads can break the slew limit.
+repair_design_helper
+detailed_placement
+
+# Every net on a new, moved or resized cell loses its wires, so that the
+# router lays it again from fresh guides.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] &&
+      [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 950 "ECO: [dict size $touched] nets to route again"
+global_route -end_incremental
+
+detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+if {![design_is_routed]} {
+  error "ECO left unrouted nets"
+}
+
+extract_routed $::env(RESULTS_DIR)/5_3_eco.spef
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $::env(RESULTS_DIR)/5_3_eco.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_3_eco.sdc
