@@ -456,6 +456,19 @@ the four partitions meet. The partitions are thus clocked from one point of the
 trunk, and the top's tree is balanced to their insertion delay as their timing
 views give it. ``hclk`` serves only the register block.
 
+The partition's tree starts at its clock pin at the east end of the pin edge.
+Its SRAM clock pins stay on the register tree, which places them inside the
+registers' spread; hung on the tree after it was built, they arrived some
+170 ps late and hold repair needed 3,682 buffers instead of 2,151. The tree
+builder is bounded to 30 ps of skew, because unbounded it spends skew on
+timing. At the top the builder takes a larger insertion delay for the
+partitions than their routed views give, so a script adds buffers ahead of
+each partition's clock pin until the partitions' registers arrive with the
+top's: 5 ps after the top's mean at the slow corner and 4 ps at the fast one.
+The top is laid out with the routed partition's LEF and one Liberty view per
+corner, each written from the routed database and its parasitics in a session
+with that corner alone and from constraints without ``set_driving_cell``.
+
 The behaviour of each reset is specified in the Resets section of
 :doc:`interface`. ``rst_n`` is asserted asynchronously and released by four
 two-stage synchronizers: one on ``clk`` for the core domain and one on
@@ -553,8 +566,10 @@ boundary. The placed partition fills 48.0% of its 15,600 um\ :sup:`2` core.
 The two channel buffers stand against the west and east edges with their pins
 facing inward, the west one mirrored (MY) because the macro's pins are on its
 left edge. The decision memories stand above them on the same edges, in the
-same orientations, and each column of 84.0 + 21.6 = 105.6 um is flush with the
-north edge. The syndrome banks, rotators and lanes fill the centre column,
+same orientations, 0.48 um above them, and each column of 84.0 + 0.48 + 21.6
+= 106.08 um is flush with the north edge. The gap keeps the M4 pins and supply
+stripes of stacked macros apart, which abutted ones broke at the lowest
+pins. The syndrome banks, rotators and lanes fill the centre column,
 about 66 um wide. The boundary registers run along the south edge, which is the
 pin edge, and take the south corners below the macros.
 
@@ -605,12 +620,15 @@ every clock pin lies at the centre crossing.
      - 308.23 um, leaving about 7.7 um at the north and south edges
 
 The west band holds the input distributor, the register block, the reset
-synchronizer and the core-domain configuration and counters. The east band is
+synchronizers and the core-domain configuration and counters. Each band's
+logic is fenced only as tall as its units need, centred on the horizontal
+channel, and the register block has a fence of its own at the north end of
+the west band, under its AHB pins. The east band is
 31 um wide, which is a SRAM's 16.72 um, a halo of about 2 um and a column of
 about 12 um for the output reorder, the grant logic and the fallback buffer.
 The four top SRAMs stand against the east edge with their pins facing west, the
-two reorder memories nearest the horizontal channel. Their stack is 3 x 42.0 +
-84.0 = 210 um of the 323.7 um edge. The macros block M1 to M4 only, so the
+two reorder memories nearest the horizontal channel, 0.48 um apart. Their stack
+is 3 x 42.0 + 84.0 + 3 x 0.48 = 211.4 um of the 323.7 um edge. The macros block M1 to M4 only, so the
 ``dec_`` and ``fb_`` pins of the east edge are reached over them on M6.
 
 The top's boundary registers for the partition ports stand with their units in
