@@ -81,6 +81,26 @@ figure that rests on the SRAM abstracts (typical view only) is an estimate.
      - 68,566 (2,300 own cells)
      - `First placement <02_first_placement.rst>`_
    * - 7
+     - ``mussel_core``
+     - routed, ECO, final
+     - +188 (sign-off)
+     - 0
+     - +10 (FF)
+     - 0 over real capacity
+     - 0
+     - 7,802 (50.0%)
+     - `First routing <07_first_routing.rst>`_, `First whole sign-off <06_first_signoff_core.rst>`_
+   * - 8
+     - ``mussel_top``
+     - routed, ECO, final
+     - +38.7 (sign-off)
+     - 0
+     - +5.2 (FF)
+     - 0 over real capacity
+     - 0
+     - 2,585 own cells
+     - `First routing <07_first_routing.rst>`_
+   * - 9
      - both
      - mutants
      - –
@@ -92,7 +112,7 @@ figure that rests on the SRAM abstracts (typical view only) is an estimate.
      - `First mutant run <03_first_mutants.rst>`_
 
 Overflow and DRC are not measured before routing. Hold is repaired after the
-clock tree.
+clock tree. DRC is the router's count after the ECO stage.
 
 Checks of the project's own seen to fail are recorded in
 `Own checks on bad inputs <04_own_checks_bad_inputs.rst>`_.
