@@ -51,8 +51,27 @@ reason = "scan flops are swapped in and chained by location after placement"
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-modes = ["func"]
-reason = "the core reset is asserted asynchronously and released through two-stage synchronizers on clk and hclk"
+reason = "the core reset is asserted asynchronously and released through two-stage synchronizers on clk and hclk; shift holds it released"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_link.request", "u_register_block.acknowledge"]
+reason = "request and acknowledge of the four-phase configuration handshake, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_block.transfer_fallback", "u_register_block.transfer_limit", "u_register_block.transfer_seed", "u_register_block.transfer_threshold"]
+reason = "the transfer register is loaded only while the acknowledge is low and held until the request falls; the core domain takes it when its synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_link.snapshot_iterations", "u_config_link.snapshot_framing", "u_config_link.snapshot_frames", "u_config_link.snapshot_failed"]
+reason = "the counter snapshot is loaded only when the core domain raises its request and held until the acknowledge is seen; the register block takes it when its synchronized request rises"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "bursts are taken as single transfers and the protection signals are ignored, as the interface specification states; htrans[1] alone tells an active transfer"
 
 # ports that the limits leave open: clocks and resets, scan in both modes, and the functional ports in shift
 [[timing.port]]

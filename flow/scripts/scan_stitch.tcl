@@ -187,3 +187,7 @@ dict for {domain bits} $::env(SCAN_CHAINS) {
     utl::info FLW 913 "chain $bit on $domain: [llength $order] flops"
   }
 }
+
+# the new port buffers join the supply nets
+global_connect
+
