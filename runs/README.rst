@@ -99,7 +99,7 @@ figure that rests on the SRAM abstracts (typical view only) is an estimate.
      - 0 over real capacity
      - 0
      - 2,585 own cells
-     - `First routing <07_first_routing.rst>`_
+     - `First routing <07_first_routing.rst>`_, `First whole sign-off of the top <08_first_signoff_top.rst>`_
    * - 9
      - both
      - mutants
