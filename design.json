@@ -72,7 +72,7 @@
       "+test=fail",
       "+test=mixed",
       "+test=backpressure",
-      "+test=reset_core",
+      "+test=reset_core +verilator+rand+reset+1",
       "+test=reset_fabric",
       "+test=config",
       "+test=framing",

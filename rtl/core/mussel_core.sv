@@ -317,9 +317,11 @@ module mussel_core (
     );
   end
 
-  // hand-over rules the loop and the drain rely on
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_n !== 1'b1) !(drain_read && issue_valid && !issue_first));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_n !== 1'b1) !(in_valid_q && in_first_q && (waiting || buffer_busy[load_buffer])));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_n !== 1'b1) !(load_write && issue_valid && load_buffer == active_buffer));
+  // Hand-over rules the loop and the drain rely on. Each is judged at the edge after its attempt
+  // starts, because a reset held low from power-up reaches the top's synchronizer only at the first
+  // clk edge, and what is sampled there has not been reset.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_n !== 1'b1) 1'b1 |=> !(drain_read && issue_valid && !issue_first));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_n !== 1'b1) 1'b1 |=> !(in_valid_q && in_first_q && (waiting || buffer_busy[load_buffer])));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_n !== 1'b1) 1'b1 |=> !(load_write && issue_valid && load_buffer == active_buffer));
 
 endmodule
