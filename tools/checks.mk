@@ -65,3 +65,47 @@ endef
 flat-timing: $$(FLAT_NETLISTS) $$(filter build/%,$$(FLAT_MACRO_LIBS))
 	@$(call flat_session,slow); slow=$$?; $(call flat_session,fast); fast=$$?; \
 	  if [ $$slow -eq 0 ] && [ $$fast -eq 0 ]; then echo "flat-timing: PASS"; else echo "flat-timing: FAIL"; exit 1; fi
+
+# hold buffers of each level by class, on the database of HOLD_STAGE
+HOLD_STAGE ?= 6_final
+HOLD_DIR ?= $(CHECKS)/hold_buffers
+hold_count = HOLD_ODB=$(call check_results,$(1))/$(HOLD_STAGE).odb HOLD_REPORT=$(HOLD_DIR)/$(1)_$(HOLD_STAGE).txt \
+  $(PNR) -no_init -exit scripts/hold_buffers.tcl > $(HOLD_DIR)/$(1)_$(HOLD_STAGE).log 2>&1 \
+  || { tail -5 $(HOLD_DIR)/$(1)_$(HOLD_STAGE).log; exit 1; }; echo $(1) $(HOLD_STAGE); cat $(HOLD_DIR)/$(1)_$(HOLD_STAGE).txt
+
+.PHONY: hold-buffers
+hold-buffers:
+	@mkdir -p $(HOLD_DIR)
+	@$(call hold_count,mussel_core)
+	@$(call hold_count,mussel_top)
+
+# Endpoint slack and register clock arrival of each routed level at the fast
+# corner, by the flow's global-route estimates and by sign-off's extraction
+# in SIGNOFF_OUT, compared endpoint by endpoint.
+GAP_DIR ?= $(CHECKS)/timing_gap
+GAP_LIBS_mussel_core = $(FLAT_LIBS_fast) $(FLAT_MACRO_LIBS)
+GAP_LIBS_mussel_top = $(FLAT_LIBS_fast) $(FLAT_MACRO_LIBS) build/mussel_core/views/mussel_core_fast.lib
+GAP_MAX_LAYER_mussel_core = M5
+GAP_MAX_LAYER_mussel_top = M7
+define gap_dump
+GAP_LIBS="$(GAP_LIBS_$(1))" GAP_ODB=$(call check_results,$(1))/6_final.odb GAP_CORNER=fast \
+  GAP_PARASITICS=$(2) GAP_PLATFORM_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl GAP_MAX_LAYER=$(GAP_MAX_LAYER_$(1)) \
+  GAP_SDC=constraints/$(1)_func.sdc GAP_OUT=$(GAP_DIR)/$(1)_$(3).txt \
+  $(PNR) -threads 4 -no_init -exit scripts/timing_gap.tcl > $(GAP_DIR)/$(1)_$(3).log 2>&1 \
+  || { tail -5 $(GAP_DIR)/$(1)_$(3).log; exit 1; }
+endef
+
+.PHONY: timing-gap
+timing-gap:
+	@mkdir -p $(GAP_DIR)
+	@for level in mussel_core mussel_top; do test -s $(SIGNOFF_OUT)/$$level/parasitics/FF.spef \
+	  || { echo "timing-gap: FAIL, no $(SIGNOFF_OUT)/$$level/parasitics/FF.spef"; exit 1; }; done
+	@$(call gap_dump,mussel_core,placement,placement)
+	@$(call gap_dump,mussel_core,global_route,global_route)
+	@$(call gap_dump,mussel_core,$(SIGNOFF_OUT)/mussel_core/parasitics/FF.spef,signoff)
+	@$(call gap_dump,mussel_top,placement,placement)
+	@$(call gap_dump,mussel_top,global_route,global_route)
+	@$(call gap_dump,mussel_top,$(SIGNOFF_OUT)/mussel_top/parasitics/FF.spef,signoff)
+	@for level in mussel_core mussel_top; do for first in placement global_route; do \
+	  python3 scripts/timing_gap.py "$$level $$first to sign-off" $(GAP_DIR)/$${level}_$$first.txt \
+	    $(GAP_DIR)/$${level}_signoff.txt || exit 1; done; done
