@@ -8,7 +8,8 @@ help:
 	@echo "make ci              the checks that run on every landing (.ci/run)"
 	@echo "make model-check     base-matrix checks and the model's self-test"
 	@echo "make cases           regenerate tests/cases from the model"
-	@echo "make bench           the testbench's twelve runs on the RTL"
+	@echo "make bench           the testbench's twelve runs on the RTL, with the gating monitors"
+	@echo "make gating-fault    the gating monitors against a planted mutant (mutant-equiv: a survivor's equivalence)"
 	@echo "make synth-core      synthesis of mussel_core (synth-top for the top)"
 	@echo "make equiv-core      equivalence of the partition's netlist with its RTL (equiv-core-placed: after global placement)"
 	@echo "make core-place      the partition through detailed placement (top-place for the top)"
@@ -56,6 +57,20 @@ cases-check:
 bench:
 	scripts/run_bench.sh
 
+# The bench's own runner binds monitors on the loop pipeline's clock gates,
+# which the sign-off bench may not do. The mutant that clocks the loop while a
+# finished frame waits for its grant, planted into a copy of the RTL, must fail.
+GATING_FAULT := build/gating_fault
+.PHONY: gating-fault
+gating-fault:
+	rm -rf $(GATING_FAULT)
+	mkdir -p $(GATING_FAULT)
+	cp -r rtl $(GATING_FAULT)/rtl
+	patch -s -p1 -d $(GATING_FAULT) < tb/mutants/decoding_active.patch
+	BENCH_DIR=$(GATING_FAULT)/bench BENCH_RTL=$(GATING_FAULT)/rtl scripts/run_bench.sh drain_phase \
+	  > $(GATING_FAULT)/runs.txt 2>&1 && { echo "gating-fault: the planted mutant passed"; exit 1; } || true
+	grep -m 1 'loop pipeline clock enabled while a finished frame waits' $(GATING_FAULT)/bench/drain_phase.log
+
 # sign-off groups that need only the sources
 .PHONY: function-core function-top mutants-core mutants-top
 function-core: macro-views
@@ -83,7 +98,7 @@ ci:
 	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-function ci-layout
 
 ci-function:
-	$(MAKE) --no-print-directory function-core function-top mutants-core mutants-top
+	$(MAKE) --no-print-directory function-core function-top mutants-core mutants-top bench gating-fault mutant-equiv
 
 ci-layout:
 	$(MAKE) --no-print-directory check-core-floorplan
@@ -135,3 +150,4 @@ include flow/layout.mk
 include flow/handoff.mk
 include scripts/checks.mk
 include tools/checks.mk
+include tools/mutants.mk

@@ -418,12 +418,15 @@ reset has completed.
 
 The handshake belongs to the core domain's reset. Its register-block side
 (request synchronizer, acknowledge and transfer state) is reset by ``rst_n``
-through a second reset synchronizer on ``hclk``, not by ``hresetn``. A core
-reset therefore restarts both sides, and after it the core side raises its
-request only once it has seen the acknowledge low. A fabric reset leaves the
-handshake running. The transfer register and the counter snapshot have no
-reset: the transfer register is loaded only while the acknowledge is low, and
-the snapshot only when the core side raises its request.
+through a two-stage reset synchronizer of its own on ``hclk``, not by
+``hresetn``. That side leaves reset on the second ``hclk`` edge after
+``rst_n`` rises, so the acknowledge of the first transfer rises at the fifth
+``hclk`` edge at the earliest. A core reset therefore restarts both sides, and
+after it the core side raises its request only once it has seen the
+acknowledge low. A fabric reset leaves the handshake running. The transfer
+register and the counter snapshot have no reset: the transfer register is
+loaded only while the acknowledge is low, and the snapshot only when the core
+side raises its request.
 
 A frame takes its configuration (limit, thresholds, seed and fallback enable)
 from the core domain in the cycle its word 0 is transferred on ``ch_``, and the

@@ -274,7 +274,9 @@ the write stage writes it and at the copy. Every row block is written by 144 x
 3 / 16 = 27 of the 144 column blocks, which clocks a syndrome row block in
 about 27 of the 148 cycles of an iteration. The accumulator's row blocks are
 gated alike, in 27 of the 144 cycles of a load and at the clear. The loop
-pipeline is gated while no frame decodes.
+pipeline is gated while no frame decodes. A finished frame that waits for its
+drain grant no longer decodes, so the loop pipeline's clock stays off from the
+frame's last zero check until the next frame starts.
 
 Top
 ---

@@ -4,23 +4,30 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-build=build/bench
+build=${BENCH_DIR:-build/bench}
+rtl=${BENCH_RTL:-rtl}
 period_ns=0.941
 runs=("$@")
 if [[ ${#runs[@]} -eq 0 ]]; then
     runs=(workload workload4 converge fail mixed backpressure reset_core reset_fabric config framing fallback_order drain_phase)
 fi
 
-# sources in compile order
+# Every run holds both resets low from time 0. reset_core also starts every register at 1, so the
+# synchronizers start released until the first edge, as design.json gives it.
+declare -A start_state=([reset_core]=+verilator+rand+reset+1)
+
+# Sources in compile order. The gating monitors bind into the design, which the sign-off bench
+# may not do, so only this script adds them.
 core=()
-for file in rtl/core/*.sv; do
-    [[ $file == rtl/core/mussel_code_pkg.sv ]] || core+=("$file")
+for file in "$rtl"/core/*.sv; do
+    [[ $file == "$rtl"/core/mussel_code_pkg.sv ]] || core+=("$file")
 done
-sources=(rtl/common/*.sv rtl/core/mussel_code_pkg.sv "${core[@]}" rtl/top/*.sv macros/*.v macros/cells/*.v tb/mussel_tb.sv)
+sources=("$rtl"/common/*.sv "$rtl"/core/mussel_code_pkg.sv "${core[@]}" "$rtl"/top/*.sv macros/*.v macros/cells/*.v
+         tb/gating/gating_bind.sv tb/mussel_tb.sv)
 
 # build
 mkdir -p "$build"
-if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --x-initial unique \
         --top-module mussel_tb -Mdir "$build/obj" -o mussel_tb "${sources[@]}" > "$build/build.log" 2>&1; then
     grep -E '^%Error' "$build/build.log" | head -20 || tail -20 "$build/build.log"
     echo "bench build failed, see $build/build.log"
@@ -35,7 +42,7 @@ for run in "${runs[@]}"; do
     log="$build/$run.log"
     start=$(date +%s%N)
     status=0
-    "$build/obj/mussel_tb" "+test=$run" "+period_ns=$period_ns" > "$log" 2>&1 || status=$?
+    "$build/obj/mussel_tb" "+test=$run" ${start_state[$run]:-} "+period_ns=$period_ns" > "$log" 2>&1 || status=$?
     elapsed=$(( ($(date +%s%N) - start) / 1000000 ))
     total=$(( total + elapsed ))
 

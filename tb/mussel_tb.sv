@@ -19,6 +19,10 @@ module mussel_tb;
   localparam logic [3:0] NO_SET = 4'hF;
   localparam int NONE = -1;
 
+  // one drain of 144 decision blocks, with 32 cycles for the grant round trip and the partition
+  // boundary registers that in_free and the grant cross
+  localparam int RESUME_LIMIT = BLOCKS + 32;
+
   // register map
   localparam logic [11:0] REG_CTRL = 12'h000;
   localparam logic [11:0] REG_SEED = 12'h004;
@@ -201,6 +205,11 @@ module mussel_tb;
   int reset_low_edges = 0;
   int reset_high_edges = 0;
   bit port_live = 1'b0;
+
+  // first configuration transfer after a release of rst_n
+  bit release_watch = 1'b0;
+  int release_hclk_edges = 0;
+  int release_clk_edges = 0;
 
   // channel sender
   channel_word_t channel_queue [$];
@@ -946,6 +955,28 @@ module mussel_tb;
     if (reset_low_edges >= 3 || (rst_n === 1'b1 && reset_high_edges <= 2)) begin
       check_quiet_ports();
     end
+
+    // The register-block side leaves reset on the second hclk edge after the release and the
+    // request then crosses two hclk stages, so the acknowledge rises at the fifth hclk edge at the
+    // earliest. The core domain needs two clk edges to see it and a third to take the transfer.
+    if (release_watch) begin
+      if (rst_n !== 1'b1) begin
+        release_watch = 1'b0;
+      end
+      else begin
+        if (release_hclk_edges >= 5) begin
+          release_clk_edges++;
+        end
+        if (ch_ready === 1'b1) begin
+          error($sformatf("ch_ready high %0d hclk and %0d clk edges after the release of rst_n, before the first configuration transfer can complete",
+                          release_hclk_edges, release_clk_edges));
+          release_watch = 1'b0;
+        end
+        else if (release_clk_edges == 3) begin
+          release_watch = 1'b0;
+        end
+      end
+    end
     check_pass_through();
 
     // transfers
@@ -1123,6 +1154,9 @@ module mussel_tb;
   always @(posedge hclk) begin
     bit bus_ready;
     hclk_cycle++;
+    if (release_watch && release_hclk_edges < 5) begin
+      release_hclk_edges++;
+    end
 
     // response checks
     if (hresetn !== 1'b1) begin
@@ -1387,8 +1421,15 @@ module mussel_tb;
     hresetn_next = 1'b1;
     repeat (6) @(negedge clk);
     #0.137;
-    rst_n = 1'b1;
+    core_release();
   endtask
+
+  function automatic void core_release();
+    rst_n = 1'b1;
+    release_watch = 1'b1;
+    release_hclk_edges = 0;
+    release_clk_edges = 0;
+  endfunction
 
   // asserted and released away from any clk edge, as the pin is asynchronous
   task automatic core_reset_start();
@@ -1400,7 +1441,7 @@ module mussel_tb;
   task automatic core_reset_end();
     @(negedge clk);
     #0.173;
-    rst_n = 1'b1;
+    core_release();
   endtask
 
   task automatic core_reset(int cycles);
@@ -1420,6 +1461,18 @@ module mussel_tb;
 
   task automatic wait_clk(int cycles);
     repeat (cycles) @(negedge clk);
+  endtask
+
+  task automatic wait_ready(int limit);
+    int waited;
+    waited = 0;
+    while (!port_live || ch_ready !== 1'b1) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        fatal("ch_ready did not rise after the core reset");
+      end
+    end
   endtask
 
   task automatic wait_accepted(int count, int limit);
@@ -1671,7 +1724,12 @@ module mussel_tb;
   endtask
 
   task automatic run_backpressure();
-    max_cycles = 30000;
+    config_t fallback_off;
+    int accepted;
+    int output_before;
+    int waited;
+    longint resume;
+    max_cycles = 40000;
     channel_idle_percent = 0;
     set_receivers(0, 50);
     power_on();
@@ -1696,6 +1754,40 @@ module mussel_tb;
     set_receivers(0, 50);
     wait_clk(1500);
     set_receivers(100, 50);
+    finish_traffic(15000);
+    check_counters();
+
+    // Fallback off, every core full and the input stalled. The first frame to leave dec_ lets the
+    // next frame of its core be granted, and that drain frees a channel buffer after its 144
+    // decision blocks, so the input must resume within the drain and the hand-over allowances.
+    fallback_off = RESET_CONFIG;
+    fallback_off.fallback = 1'b0;
+    ahb_configure(fallback_off);
+    ahb_commit();
+    set_receivers(0, 100);
+    accepted = frames_accepted;
+    for (int f = 0; f < set_frames[CONVERGE]; f++) begin
+      send_frame(CONVERGE, f, 0);
+    end
+    wait_accepted(accepted + 12, 6000);
+    wait_stall(400, 6000);
+    wait_clk(2500);
+    output_before = dec_last_cycles.size();
+    set_receivers(100, 100);
+    waited = 0;
+    while (dec_last_cycles.size() == output_before || last_take_cycle <= dec_last_cycles[output_before]) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 2000) begin
+        fatal("the input did not resume after dec_ready rose");
+      end
+    end
+    resume = last_take_cycle - dec_last_cycles[output_before];
+    $display("input resumed %0d cycles after the first frame left dec_", resume);
+    if (resume > RESUME_LIMIT) begin
+      error($sformatf("input resumed %0d cycles after the first frame left dec_, more than %0d for a drain without copy",
+                      resume, RESUME_LIMIT));
+    end
     finish_traffic(15000);
     check_counters();
   endtask
@@ -1800,6 +1892,17 @@ module mussel_tb;
     if (frames.size() == 0) begin
       error("no frame decoded after both resets");
     end
+    check_counters();
+
+    // short resets released at drifting phases of hclk, each followed by its first transfer
+    for (int i = 0; i < 12; i++) begin
+      core_reset(16 + i);
+      wait_ready(300);
+    end
+    for (int f = 0; f < 4; f++) begin
+      send_frame(CONVERGE, f, 0);
+    end
+    finish_traffic(15000);
     check_counters();
   endtask
 
