@@ -47,14 +47,14 @@ STAMP_FILES_cts_$(1) = $(CLOCK_TREE_SCRIPTS) $(ROUTER_SETTINGS)
 $(2)/4_cts.odb: $(2)/3_place.odb $(STAMPS)/cts_$(1).sha
 	$$(call layout_flow,$(1)) do-4_1_cts do-4_cts
 
-STAMP_FILES_grt_$(1) = $(LAYOUT_HOME)/flow/scripts/global_route_post.tcl
+STAMP_FILES_grt_$(1) = $(addprefix $(LAYOUT_HOME)/flow/scripts/,global_route_pre.tcl global_route_post.tcl)
 $(2)/5_1_grt.odb: $(2)/4_cts.odb $(STAMPS)/grt_$(1).sha
 	$$(call layout_flow,$(1)) do-5_1_grt
 
 $(2)/5_2_route.odb: $(2)/5_1_grt.odb
 	$$(call layout_flow,$(1)) do-5_2_route
 
-STAMP_FILES_eco_$(1) = $(LAYOUT_HOME)/flow/scripts/eco.tcl
+STAMP_FILES_eco_$(1) = $(LAYOUT_HOME)/flow/scripts/eco.tcl $(ECO_SCRIPTS_$(1))
 $(2)/5_3_eco.odb: $(2)/5_2_route.odb $(STAMPS)/eco_$(1).sha
 	$$(call layout_flow,$(1)) run RUN_SCRIPT=$(LAYOUT_HOME)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_3_eco
 
@@ -75,7 +75,9 @@ $(LAYOUT_BUILD)/$(1)/final/6_final.%: $(2)/6_final.%
 	cp $$< $$@
 endef
 
-CLOCK_TREE_SCRIPTS := $(addprefix $(LAYOUT_HOME)/flow/scripts/,clock_tree_pre.tcl clock_tree_post.tcl top_clock_tree_post.tcl)
+CLOCK_TREE_SCRIPTS := $(addprefix $(LAYOUT_HOME)/flow/scripts/,clock_tree_pre.tcl clock_tree_post.tcl top_clock_tree_post.tcl \
+  top_clock_views.tcl clock_tree_scan.tcl)
+ECO_SCRIPTS_mussel_top := $(addprefix $(LAYOUT_HOME)/flow/scripts/,eco_clock_balance.tcl top_clock_views.tcl)
 
 $(eval $(call layout_stages,mussel_core,$(CORE_RESULTS)))
 

@@ -58,11 +58,15 @@ export MUSSEL_SDC = $(SDC_FILE)
 export PRE_CTS_TCL = $(MUSSEL_HOME)/flow/scripts/clock_tree_pre.tcl
 export POST_CTS_TCL = $(MUSSEL_HOME)/flow/scripts/clock_tree_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired after the tree on placement estimates and again in the
+# ECO stage. On the routed partition, endpoints within 30 ps of hold by the
+# placement estimates lost at most 7.7 ps by sign-off's extraction (runs/11).
+export HOLD_SLACK_MARGIN = 8
 
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
+export PRE_GLOBAL_ROUTE_TCL = $(MUSSEL_HOME)/flow/scripts/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(MUSSEL_HOME)/flow/scripts/global_route_post.tcl
 
 # final database and GDS; the decision memories have no layout

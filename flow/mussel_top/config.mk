@@ -66,16 +66,17 @@ export MUSSEL_SDC = $(SDC_FILE)
 export PRE_CTS_TCL = $(MUSSEL_HOME)/flow/scripts/clock_tree_pre.tcl
 export POST_CTS_TCL = $(MUSSEL_HOME)/flow/scripts/top_clock_tree_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# Flat timing read the top's registers 16 to 19 ps later at FF than the top's
-# own run with the partitions' timing views, which left port paths 4 ps short
-# of hold; 20 ps covers that.
-export HOLD_SLACK_MARGIN = 20
+# Hold is repaired after the tree on placement estimates and again in the
+# ECO stage. On the routed top, endpoints within 30 ps of hold by the
+# placement estimates lost at most 6.7 ps by sign-off's extraction (runs/11).
+export HOLD_SLACK_MARGIN = 7
 # Sign-off read a pass-through input 6% slower than the flow's last repair.
 export SLEW_MARGIN = 10
 
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(MUSSEL_HOME)/flow/scripts/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(MUSSEL_HOME)/flow/scripts/global_route_post.tcl
 
 # final database and GDS, with the partition's own layout; the SRAMs have none

@@ -5,6 +5,10 @@ source $::env(MUSSEL_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# chains reordered by clock leaf
+source [file join [file dirname [info script]] clock_tree_scan.tcl]
+estimate_parasitics -placement
+
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min

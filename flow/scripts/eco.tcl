@@ -20,60 +20,75 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# cells as they stand, to find what the repair touches
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
+# Repair round on the extracted wires. Its hold slack came within 0.5 ps of
+# sign-off's at both levels (runs/11), and flat timing may read port paths a
+# further 2 ps short where the partitions' clocks are balanced to within part
+# of a buffer, so the round keeps 5 ps of hold and 10 ps of setup in hand.
+# Setup is repaired in the same call, because the hold buffers of a port path
+# can push it past its setup budget.
+proc eco_round {round} {
+  set block [ord::get_db_block]
 
-# Repair round on the extracted wires. The hold margin before routing covered
-# the wires to come, so the round keeps 5 ps of hold and 10 ps of setup in
-# hand, about what sign-off's extraction has been seen to take (a top at
-# +0.3 ps and +9.8 ps here read -0.7 ps and +4.2 ps there). Setup is repaired
-# in the same call, because the hold buffers of a port path can push it past
-# its setup budget.
-global_route -start_incremental
-repair_design_helper
-repair_timing -setup_margin 10 -hold_margin 5 -verbose
-detailed_placement
+  # cells as they stand, to find what the repair touches
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
 
-# Hold buffers that land away from their loads can break the slew limit.
-repair_design_helper
-detailed_placement
+  global_route -start_incremental
+  if {$round == 1 && [info exists ::env(PARTITION_VIEWS)]} {
+    source [file join $::env(MUSSEL_HOME) flow scripts eco_clock_balance.tcl]
+  }
+  repair_design_helper
+  repair_timing -setup_margin 10 -hold_margin 5 -verbose
+  detailed_placement
 
-# Every net on a new, moved or resized cell loses its wires, so that the
-# router lays it again from fresh guides.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] &&
-      [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+  # Hold buffers that land away from their loads can break the slew limit.
+  repair_design_helper
+  detailed_placement
+
+  # Every net on a new, moved or resized cell loses its wires, so that the
+  # router lays it again from fresh guides.
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
     }
   }
-}
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
-}
-utl::info FLW 950 "ECO: [dict size $touched] nets to route again"
-global_route -end_incremental
+  utl::info FLW 950 "ECO round $round: [dict size $touched] nets to route again"
+  global_route -end_incremental
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
-if {![design_is_routed]} {
-  error "ECO left unrouted nets"
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  if {![design_is_routed]} {
+    error "ECO left unrouted nets"
+  }
+
+  extract_routed $::env(RESULTS_DIR)/5_3_eco.spef
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
-extract_routed $::env(RESULTS_DIR)/5_3_eco.spef
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+# The nets that a round routes again can come out longer than the repair
+# assumed: one top build ended its round at -0.48 ps of hold. A second round
+# then repairs on the new wires.
+eco_round 1
+if {[worst_slack -min] < 1.0 || [worst_slack -max] < 0.0} {
+  eco_round 2
+}
 
 write_db $::env(RESULTS_DIR)/5_3_eco.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_3_eco.sdc

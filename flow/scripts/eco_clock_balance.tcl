@@ -1,0 +1,65 @@
+# partition clocks on the extracted wires
+# The tree's stage balances the partitions' registers against the top's on
+# placement estimates, and after routing they came out 17 ps ahead at the
+# fast corner. Flat timing then took its port budgets from a mean clock
+# arrival 14 ps earlier than the top's own sign-off did. Here each
+# partition's clock pin gets buffers of the kind already ahead of it until its
+# registers lie within half a buffer of the top's mean at the fast corner.
+
+source [file join [file dirname [info script]] top_clock_views.tcl]
+
+# the constraints again, for the mean clock arrival on the extracted wires
+set ::clock_tree_built 1
+source $::env(MUSSEL_SDC)
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set target [mean_clock_arrival clk fast]
+set slow_target [mean_clock_arrival clk slow]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "mussel_core"} continue
+  set name [$inst getName]
+  set pin [get_pins $name/clk]
+  set iterm [$inst findITerm clk]
+  lassign [$iterm getAvgXY] found x y
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  set driver [lindex [lmap other [[$iterm getNet] getITerms] {
+    if {![$other isOutputSignal]} continue
+    set other
+  }] 0]
+  set cell [lindex [get_lib_cells */[[[$driver getInst] getMaster] getName]] 0]
+
+  set start [partition_arrival $pin fast]
+  set slow_start [partition_arrival $pin slow]
+  set arrival $start
+  set step 12.0
+  set added 0
+  set buffer ""
+  while {$target - $arrival > $step / 2 && $added < 4} {
+    insert_buffer -load_pins $pin -buffer_cell $cell -location $location \
+      -buffer_name ${name}_clock_balance -net_name ${name}_clock_balance
+    set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    set later [partition_arrival $pin fast]
+    set step [expr {$later - $arrival}]
+    set arrival $later
+    incr added
+  }
+
+  # the last buffer sized to the residual
+  if {$buffer ne ""} {
+    set best_cell $cell
+    set best_arrival $arrival
+    foreach size {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f} {
+      replace_cell $buffer [lindex [get_lib_cells */${size}_ASAP7_75t_L] 0]
+      set trial [partition_arrival $pin fast]
+      if {abs($target - $trial) < abs($target - $best_arrival)} {
+        set best_cell [lindex [get_lib_cells */${size}_ASAP7_75t_L] 0]
+        set best_arrival $trial
+      }
+    }
+    replace_cell $buffer $best_cell
+    set arrival [partition_arrival $pin fast]
+  }
+  utl::info FLW 946 [format "%s: registers at %.1f ps (fast) and %.1f ps (slow), %d buffers added, now %.1f and %.1f ps against %.1f and %.1f ps" \
+    $name $start $slow_start $added $arrival [partition_arrival $pin slow] $target $slow_target]
+}
