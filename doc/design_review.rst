@@ -245,3 +245,40 @@ floorplan check are the project's own scripts.
 |     |          | record, views and README figures no longer     | new layout before the top.               |                          |
 |     |          | describe its layout.                           |                                          |                          |
 +-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| **Review of the clock tree and scan order change**                                                                                    |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 39  | High     | SRAM clock taps hung 108 to 130 um of wire on  | The SRAMs stay on the tree builder's     | ``make hold-buffers``,   |
+|     |          | a trunk net that feeds every register: the     | macro tree. Two other hookups were       | runs/11                  |
+|     |          | registers' spread rose from 13.7 to 24.7 ps at | measured as well and gave no gain        |                          |
+|     |          | FF and their mean by 20 ps, and functional     | (runs/11).                               |                          |
+|     |          | hold buffers rose from 62 to 579.              |                                          |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 40  | Medium   | Each SRAM's tap was chosen against the         | Withdrawn with row 39.                   | runs/11                  |
+|     |          | registers' mean before any tap was made, and   |                                          |                          |
+|     |          | later taps on the same net moved the earlier   |                                          |                          |
+|     |          | SRAMs, so the 40 ps lead was missed by up to   |                                          |                          |
+|     |          | 75 ps.                                         |                                          |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 41  | Medium   | The leaf-by-leaf scan order kept the old order | Within a leaf, each flop is followed by  | the tree stage's log,    |
+|     |          | within each leaf, which runs up one half of    | the nearest one, and the next leaf       | routing overflow at      |
+|     |          | the strip and back down the other, so scan     | starts at the flop nearest to the last.  | global route             |
+|     |          | wire in the partition grew from 10.2 to 19.2   | The wire is 13.6 mm, logged by the flow  |                          |
+|     |          | mm.                                            | (FLW-0956).                              |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 42  | Medium   | The ECO balance of the partitions' clocks adds | The last buffer is sized to the          | ``make                   |
+|     |          | whole buffers, so up to half a buffer (6.6 ps  | residual, and the ECO keeps 5 ps of      | signoff-flat-routed``    |
+|     |          | at FF) is left, which moves flat timing's mean | hold, which covers the residual on top   |                          |
+|     |          | by up to 5.6 ps and leaves an input path that  | of the 0.5 ps between the ECO's          |                          |
+|     |          | the ECO holds at its margin short of hold in   | extraction and sign-off's.               |                          |
+|     |          | flat timing.                                   |                                          |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 43  | Low      | The new hold margins equal the largest loss    | runs/11 gives the tables from ``make     | ``make timing-gap``,     |
+|     |          | seen in one build, and the record that they    | timing-gap``. The ECO on extracted wires | sign-off ``slack``       |
+|     |          | cite was missing.                              | repairs any endpoint that loses more.    |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 44  | Low      | Message FLW-0950 was used twice.               | Each message has its own number.         | the flow's logs          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 45  | Low      | doc/plan.rst still said that the SRAMs hang on | The plan's clock section describes the   | this review              |
+|     |          | the register tree and that the partitions are  | change.                                  |                          |
+|     |          | balanced only at the slow corner.              |                                          |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+

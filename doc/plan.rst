@@ -459,17 +459,42 @@ trunk, and the top's tree is balanced to their insertion delay as their timing
 views give it. ``hclk`` serves only the register block.
 
 The partition's tree starts at its clock pin at the east end of the pin edge.
-Its SRAM clock pins stay on the register tree, which places them inside the
-registers' spread; hung on the tree after it was built, they arrived some
-170 ps late and hold repair needed 3,682 buffers instead of 2,151. The tree
-builder is bounded to 30 ps of skew, because unbounded it spends skew on
-timing. At the top the builder takes a larger insertion delay for the
-partitions than their routed views give, so a script adds buffers ahead of
-each partition's clock pin until the partitions' registers arrive with the
-top's: 5 ps after the top's mean at the slow corner and 4 ps at the fast one.
+The tree builder is bounded to 30 ps of skew, because unbounded it spends skew
+on timing. The SRAM clock pins stay on the macro tree that the builder gives them. It
+clocks them some 25 ps after the flops that drive their inputs, so their
+50 ps of hold takes about 500 hold buffers in the partition. Three ways to
+clock them earlier were measured and none gained (runs/11): hung on the
+nearest register leaf, they came 30 um of wire later still; tapped off the
+trunk 40 ps ahead of the registers, they spread the registers' arrivals from
+14 to 25 ps; and behind a buffer of their own beside a tree buffer, they
+arrived as late as before.
+
+Scan chains are stitched by location after the first global placement and
+reordered once the tree is built: each chain keeps its flops and its ends and
+takes them leaf buffer by leaf buffer, each flop followed by the nearest flop
+of its own leaf. A link within one leaf has no skew and needs no hold buffer.
+
+At the top the builder takes a larger insertion delay for the partitions than
+their routed views give, so a script adds buffers ahead of each partition's
+clock pin until the partitions' registers arrive with the mean of the top's
+own at the slow corner. That is judged on placement estimates, and the routed
+partitions came out 17 ps early at the fast corner, which moved flat timing's
+mean arrival, the reference of every port budget, 14 ps ahead of the top's
+own. The ECO stage therefore measures again on the extracted wires and adds
+buffers, the last one sized to the residual, until the partitions' registers
+lie with the top's mean at the fast corner.
 The top is laid out with the routed partition's LEF and one Liberty view per
 corner, each written from the routed database and its parasitics in a session
 with that corner alone and from constraints without ``set_driving_cell``.
+
+Hold is repaired twice: after the tree, on placement estimates, with a margin
+of 8 ps in the partition and 7 ps at the top, and in the ECO stage on the
+extracted wires with 5 ps. Global routing repairs setup, slew and load only.
+The margins come from the routed levels of runs/11: endpoints within 30 ps of
+hold by the placement estimates lost at most 7.7 ps (partition) and 6.7 ps
+(top) by sign-off's extraction, the global-route estimates put the clock 13 ps
+and 32 ps late on average, and the ECO's extraction agreed with sign-off's
+within 0.5 ps.
 
 The behaviour of each reset is specified in the Resets section of
 :doc:`interface`. ``rst_n`` is asserted asynchronously and released by four
@@ -508,7 +533,8 @@ domains or ends on a synchronizer's first stage.
 
 Both clocks shift at 10 ns (100 MHz). ``scan_en`` drives every scan enable and
 the test enable of every clock gate, and is held at 0 by case analysis in
-``func``. The chains are stitched by location after the first global placement.
+``func``. The chains are stitched by location after the first global placement
+and reordered by clock leaf after the tree (see above).
 
 The clock gates are ASAP7's ICG behind one wrapper, whose enable is forced
 while its domain's reset is asserted, so that gated flops see the reset. They
