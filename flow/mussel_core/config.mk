@@ -59,8 +59,10 @@ export PRE_CTS_TCL = $(MUSSEL_HOME)/flow/scripts/clock_tree_pre.tcl
 export POST_CTS_TCL = $(MUSSEL_HOME)/flow/scripts/clock_tree_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # Hold is repaired after the tree on placement estimates and again in the
-# ECO stage. On the routed partition, endpoints within 30 ps of hold by the
-# placement estimates lost at most 7.7 ps by sign-off's extraction (runs/11).
+# ECO stage. On the routed partition, 1% of the endpoints within 30 ps of
+# hold by the placement estimates lost more than 4.3 ps by sign-off's
+# extraction, the worst 9.7 ps (runs/11); the ECO repairs those on the
+# extracted wires.
 export HOLD_SLACK_MARGIN = 8
 
 # routing

@@ -67,8 +67,10 @@ export PRE_CTS_TCL = $(MUSSEL_HOME)/flow/scripts/clock_tree_pre.tcl
 export POST_CTS_TCL = $(MUSSEL_HOME)/flow/scripts/top_clock_tree_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # Hold is repaired after the tree on placement estimates and again in the
-# ECO stage. On the routed top, endpoints within 30 ps of hold by the
-# placement estimates lost at most 6.7 ps by sign-off's extraction (runs/11).
+# ECO stage. On two routed builds of the top, 1% of the endpoints within
+# 30 ps of hold by the placement estimates lost more than 3.6 and 7.2 ps by
+# sign-off's extraction, the worst 18 ps (runs/11); the ECO repairs those on
+# the extracted wires.
 export HOLD_SLACK_MARGIN = 7
 # Sign-off read a pass-through input 6% slower than the flow's last repair.
 export SLEW_MARGIN = 10

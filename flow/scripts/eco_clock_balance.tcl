@@ -4,7 +4,8 @@
 # fast corner. Flat timing then took its port budgets from a mean clock
 # arrival 14 ps earlier than the top's own sign-off did. Here each
 # partition's clock pin gets buffers of the kind already ahead of it until its
-# registers lie within half a buffer of the top's mean at the fast corner.
+# registers lie within half a buffer of the top's mean at the fast corner,
+# and then the buffers ahead of it are sized to bring both corners close.
 
 source [file join [file dirname [info script]] top_clock_views.tcl]
 
@@ -12,6 +13,11 @@ source [file join [file dirname [info script]] top_clock_views.tcl]
 set ::clock_tree_built 1
 source $::env(MUSSEL_SDC)
 set_propagated_clock [all_clocks]
+
+# the larger miss of a partition's registers at either corner
+proc balance_miss {pin fast_target slow_target} {
+  expr {max(abs($fast_target - [partition_arrival $pin fast]), abs($slow_target - [partition_arrival $pin slow]))}
+}
 
 set block [ord::get_db_block]
 set target [mean_clock_arrival clk fast]
@@ -45,21 +51,36 @@ foreach inst [$block getInsts] {
     incr added
   }
 
-  # the last buffer sized to the residual
-  if {$buffer ne ""} {
-    set best_cell $cell
-    set best_arrival $arrival
-    foreach size {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f} {
-      replace_cell $buffer [lindex [get_lib_cells */${size}_ASAP7_75t_L] 0]
-      set trial [partition_arrival $pin fast]
-      if {abs($target - $trial) < abs($target - $best_arrival)} {
-        set best_cell [lindex [get_lib_cells */${size}_ASAP7_75t_L] 0]
-        set best_arrival $trial
-      }
-    }
-    replace_cell $buffer $best_cell
-    set arrival [partition_arrival $pin fast]
+  # The delay buffers ahead of the pin are sized, one at a time and twice
+  # over, for the smaller of the larger miss at either corner: buffers slow
+  # down by about 1.6 times from the fast corner to the slow one, and the
+  # partitions' trees by less, so one corner alone left the other 9.5 ps off.
+  set chain {}
+  set chain_pin $pin
+  while {1} {
+    set chain_driver [get_pins -quiet -of_objects [get_nets -of_objects $chain_pin] -filter "direction == output"]
+    if {$chain_driver eq ""} break
+    set chain_cell [get_cells -of_objects $chain_driver]
+    if {![string match "${name}_clock_*" [get_full_name $chain_cell]]} break
+    lappend chain $chain_cell
+    set chain_pin [get_pins -of_objects $chain_cell -filter "direction == input"]
   }
+  set best_miss [balance_miss $pin $target $slow_target]
+  for {set pass 0} {$pass < 2} {incr pass} {
+    foreach chain_cell $chain {
+      set best_cell [get_property $chain_cell ref_name]
+      foreach size {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f} {
+        replace_cell $chain_cell [lindex [get_lib_cells */${size}_ASAP7_75t_L] 0]
+        set miss [balance_miss $pin $target $slow_target]
+        if {$miss < $best_miss} {
+          set best_miss $miss
+          set best_cell ${size}_ASAP7_75t_L
+        }
+      }
+      replace_cell $chain_cell [lindex [get_lib_cells */$best_cell] 0]
+    }
+  }
+  set arrival [partition_arrival $pin fast]
   utl::info FLW 946 [format "%s: registers at %.1f ps (fast) and %.1f ps (slow), %d buffers added, now %.1f and %.1f ps against %.1f and %.1f ps" \
     $name $start $slow_start $added $arrival [partition_arrival $pin slow] $target $slow_target]
 }
