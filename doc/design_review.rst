@@ -265,12 +265,15 @@ floorplan check are the project's own scripts.
 |     |          | wire in the partition grew from 10.2 to 19.2   | The wire is 13.6 mm, logged by the flow  |                          |
 |     |          | mm.                                            | (FLW-0956).                              |                          |
 +-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
-| 42  | Medium   | The ECO balance of the partitions' clocks adds | The last buffer is sized to the          | ``make                   |
-|     |          | whole buffers, so up to half a buffer (6.6 ps  | residual, and the ECO keeps 5 ps of      | signoff-flat-routed``    |
-|     |          | at FF) is left, which moves flat timing's mean | hold, which covers the residual on top   |                          |
-|     |          | by up to 5.6 ps and leaves an input path that  | of the 0.5 ps between the ECO's          |                          |
-|     |          | the ECO holds at its margin short of hold in   | extraction and sign-off's.               |                          |
-|     |          | flat timing.                                   |                                          |                          |
+| 42  | Medium   | The ECO balance of the partitions' clocks adds | After the buffers are added, every delay | ``make                   |
+|     |          | whole buffers, so up to half a buffer (6.6 ps  | buffer ahead of each partition's clock   | signoff-flat-routed``,   |
+|     |          | at FF) is left, which moves flat timing's mean | pin is sized for the smaller of the      | runs/11                  |
+|     |          | by up to 5.6 ps and leaves an input path that  | larger miss at either corner. The ECO    |                          |
+|     |          | the ECO holds at its margin short of hold in   | keeps 5 ps of hold.                      |                          |
+|     |          | flat timing. Balanced at FF alone, the         |                                          |                          |
+|     |          | partitions also came 9.5 ps late at SS, and    |                                          |                          |
+|     |          | flat setup read 9.5 ps less than the top's     |                                          |                          |
+|     |          | own.                                           |                                          |                          |
 +-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
 | 43  | Low      | The new hold margins equal the largest loss    | runs/11 gives the tables from ``make     | ``make timing-gap``,     |
 |     |          | seen in one build, and the record that they    | timing-gap``. The ECO on extracted wires | sign-off ``slack``       |

@@ -480,21 +480,25 @@ clock pin until the partitions' registers arrive with the mean of the top's
 own at the slow corner. That is judged on placement estimates, and the routed
 partitions came out 17 ps early at the fast corner, which moved flat timing's
 mean arrival, the reference of every port budget, 14 ps ahead of the top's
-own. The ECO stage therefore measures again on the extracted wires and adds
-buffers, the last one sized to the residual, until the partitions' registers
-lie with the top's mean at the fast corner.
+own. The ECO stage therefore measures again on the extracted wires, adds
+buffers until the partitions' registers lie within half a buffer of the
+top's mean at the fast corner, and then sizes every buffer ahead of each
+partition's clock pin for the smaller of the larger miss at either corner,
+since buffers slow down more than the partitions' trees from the fast corner
+to the slow one.
 The top is laid out with the routed partition's LEF and one Liberty view per
 corner, each written from the routed database and its parasitics in a session
 with that corner alone and from constraints without ``set_driving_cell``.
 
 Hold is repaired twice: after the tree, on placement estimates, with a margin
 of 8 ps in the partition and 7 ps at the top, and in the ECO stage on the
-extracted wires with 5 ps. Global routing repairs setup, slew and load only.
-The margins come from the routed levels of runs/11: endpoints within 30 ps of
-hold by the placement estimates lost at most 7.7 ps (partition) and 6.7 ps
-(top) by sign-off's extraction, the global-route estimates put the clock 13 ps
-and 32 ps late on average, and the ECO's extraction agreed with sign-off's
-within 0.5 ps.
+extracted wires with 5 ps, in a second round where the first ends under 1 ps.
+Global routing repairs setup, slew and load only, because its estimates put
+the clock 13 ps (partition) and 21 to 32 ps (top) later than sign-off's
+extraction. The margins come from runs/11: of the endpoints within 30 ps of
+hold by the placement estimates, 1% lost more than 4.3 ps (partition) and
+3.6 to 7.2 ps (top) by sign-off's extraction, and the ECO's extraction agreed
+with sign-off's within 0.5 ps.
 
 The behaviour of each reset is specified in the Resets section of
 :doc:`interface`. ``rst_n`` is asserted asynchronously and released by four

@@ -142,6 +142,67 @@ figure that rests on the SRAM abstracts (typical view only) is an estimate.
      - 2,685 own cells
      - `Sign-off after the grid change <10_signoff_after_grid.rst>`_
 
+   * - 13
+     - ``mussel_core``
+     - routed, scan order by leaf, SRAM clocks on the nearest leaf
+     - –
+     - –
+     - –
+     - –
+     - –
+     - 2,493 hold buffers, 49.7%
+     - `Hold buffers and correlation <11_hold_buffers_and_correlation.rst>`_
+   * - 14
+     - ``mussel_core``
+     - routed, SRAM clocks tapped off the trunk, whole sign-off
+     - +167.7 (sign-off)
+     - 0
+     - +11.2 (FF)
+     - 0 over real capacity
+     - 0
+     - 1,720 hold buffers, 49.3%
+     - `Hold buffers and correlation <11_hold_buffers_and_correlation.rst>`_
+   * - 15
+     - ``mussel_top``
+     - routed, hold margin 20 ps with repair after global routing
+     - +11.8 (flow, ECO)
+     - 0
+     - +9.8 (flow, ECO)
+     - 0 over real capacity
+     - –
+     - 2,826 hold buffers
+     - `Hold buffers and correlation <11_hold_buffers_and_correlation.rst>`_
+   * - 16
+     - ``mussel_core``
+     - clock tree, SRAM clocks behind a buffer beside a tree buffer
+     - +165.2 (flow)
+     - 0
+     - +8.1 (flow)
+     - –
+     - –
+     - 1,252 hold buffers after the tree
+     - `Hold buffers and correlation <11_hold_buffers_and_correlation.rst>`_
+   * - 17
+     - ``mussel_core``
+     - routed, hold repaired after the tree and in the ECO, SIGNOFF PASS
+     - +185.7 (sign-off)
+     - 0
+     - +10.9 (FF)
+     - 0 over real capacity
+     - 0
+     - 1,644 hold buffers, 49.4%
+     - `Hold buffers and correlation <11_hold_buffers_and_correlation.rst>`_
+   * - 18
+     - ``mussel_top``
+     - routed, as row 17, partitions balanced at FF in the ECO
+     - +78.9 (sign-off), +69.5 flat
+     - 0
+     - +6.4 (FF), +6.4 flat
+     - 0 over real capacity
+     - 0
+     - 1,916 hold buffers
+     - `Hold buffers and correlation <11_hold_buffers_and_correlation.rst>`_
+
 Overflow and DRC are not measured before routing. Hold is repaired after the
 clock tree. DRC is the router's count after the ECO stage.
 
