@@ -64,6 +64,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # extraction, the worst 9.7 ps (runs/11); the ECO repairs those on the
 # extracted wires.
 export HOLD_SLACK_MARGIN = 8
+# The ECO's hold slack came within 0.2 ps of sign-off's (runs/11).
+export ECO_HOLD_MARGIN = 5
 
 # routing
 export MIN_ROUTING_LAYER = M2

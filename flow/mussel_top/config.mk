@@ -72,6 +72,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # sign-off's extraction, the worst 18 ps (runs/11); the ECO repairs those on
 # the extracted wires.
 export HOLD_SLACK_MARGIN = 7
+# The ECO's extraction and sign-off's read the top's clock 6 ps apart on
+# average, and pass-through inputs up to 4.5 ps apart at 1% of the endpoints
+# within 15 ps of hold, 9.9 ps at the worst (runs/11); the ECO keeps 10 ps.
+export ECO_HOLD_MARGIN = 10
 # Sign-off read a pass-through input 6% slower than the flow's last repair.
 export SLEW_MARGIN = 10
 

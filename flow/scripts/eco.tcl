@@ -20,12 +20,9 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# Repair round on the extracted wires. Its hold slack came within 0.5 ps of
-# sign-off's at both levels (runs/11), and flat timing may read port paths a
-# further 2 ps short where the partitions' clocks are balanced to within part
-# of a buffer, so the round keeps 5 ps of hold and 10 ps of setup in hand.
-# Setup is repaired in the same call, because the hold buffers of a port path
-# can push it past its setup budget.
+# Repair round on the extracted wires, keeping ECO_HOLD_MARGIN of hold and
+# 10 ps of setup in hand. Setup is repaired in the same call, because the
+# hold buffers of a port path can push it past its setup budget.
 proc eco_round {round} {
   set block [ord::get_db_block]
 
@@ -40,7 +37,7 @@ proc eco_round {round} {
     source [file join $::env(MUSSEL_HOME) flow scripts eco_clock_balance.tcl]
   }
   repair_design_helper
-  repair_timing -setup_margin 10 -hold_margin 5 -verbose
+  repair_timing -setup_margin 10 -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
   detailed_placement
 
   # Hold buffers that land away from their loads can break the slew limit.
@@ -83,11 +80,13 @@ proc eco_round {round} {
 }
 
 # The nets that a round routes again can come out longer than the repair
-# assumed: one top build ended its round at -0.48 ps of hold. A second round
-# then repairs on the new wires.
-eco_round 1
-if {[worst_slack -min] < 1.0 || [worst_slack -max] < 0.0} {
-  eco_round 2
+# assumed: one top build ended its first round at -0.48 ps of hold, another at
+# +3.85 ps, which sign-off read as -0.18 ps. Up to two more rounds repair on
+# the new wires while hold ends more than 1 ps short of the margin.
+set ::env(ECO_HOLD_MARGIN) [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
+for {set round 1} {$round <= 3} {incr round} {
+  eco_round $round
+  if {[worst_slack -min] >= $::env(ECO_HOLD_MARGIN) - 1.0 && [worst_slack -max] >= 0.0} break
 }
 
 write_db $::env(RESULTS_DIR)/5_3_eco.odb
