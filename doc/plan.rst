@@ -492,13 +492,15 @@ with that corner alone and from constraints without ``set_driving_cell``.
 
 Hold is repaired twice: after the tree, on placement estimates, with a margin
 of 8 ps in the partition and 7 ps at the top, and in the ECO stage on the
-extracted wires with 5 ps, in a second round where the first ends under 1 ps.
-Global routing repairs setup, slew and load only, because its estimates put
-the clock 13 ps (partition) and 21 to 32 ps (top) later than sign-off's
-extraction. The margins come from runs/11: of the endpoints within 30 ps of
-hold by the placement estimates, 1% lost more than 4.3 ps (partition) and
-3.6 to 7.2 ps (top) by sign-off's extraction, and the ECO's extraction agreed
-with sign-off's within 0.5 ps.
+extracted wires with 5 ps in the partition and 10 ps at the top, in up to
+three rounds while the rerouted wires leave hold more than 1 ps short of the
+margin. The top's ECO keeps more because its extraction and sign-off's read
+the pass-through inputs up to 4.5 ps apart at 1% of the endpoints near the
+limit. Global routing repairs setup, slew and load only, because its
+estimates put the clock 13 ps (partition) and 21 to 32 ps (top) later than
+sign-off's extraction. The margins before routing come from runs/11: of the
+endpoints within 30 ps of hold by the placement estimates, 1% lost more than
+4.3 ps (partition) and 3.6 to 7.2 ps (top) by sign-off's extraction.
 
 The behaviour of each reset is specified in the Resets section of
 :doc:`interface`. ``rst_n`` is asserted asynchronously and released by four

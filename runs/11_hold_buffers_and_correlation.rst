@@ -257,7 +257,23 @@ at SS::
      - +69.5 / +6.4 ps
      - CLEAN_FLAT
 
-The flow's hold lies within 0.5 ps of sign-off's at both levels. Its setup
+The clean-checkout sign-off of row 19 then failed the top's hold by 0.18 ps
+at FF, on ``pt_in_data[151]`` into ``u_pass_through.stage_data[151]``::
+
+  fail hold/func/FF: -0.000179 ns (at least 0), pt_in_data[151] to u_pass_through.stage_data[151]$_DFF_P_/D; 1 of 8520 endpoints miss, by 0.000179 ns in all
+
+The ECO's one round had ended at +3.85 ps, under its 5 ps margin, once the
+nets were routed again, and sign-off's extraction read the top's clock 6.2 ps
+later on average (up to 15.9 ps) than the flow's did. Endpoint by endpoint,
+of the 157 endpoints within 15 ps of hold by the flow's extraction, the
+pass-through inputs lost most: ``stage_data[24]`` 4.5 ps, ``[109]`` 4.4 ps,
+``[151]`` 3.2 ps. The ECO now keeps 10 ps of hold at the top
+(``ECO_HOLD_MARGIN``; 5 ps in the partition, whose extraction agreed within
+0.2 ps), and runs up to three rounds while the rerouted wires leave hold more
+than 1 ps short of that margin (row 20).
+
+At the worst endpoint the flow's hold lies within 0.5 ps of sign-off's at both
+levels, but not endpoint by endpoint at the top, as above. Its setup
 at the partition reads 7.3 ps worse than sign-off's: timed in one session
 with the same netlist and constraints, the flow's extraction gives +177.5 ps
 and sign-off's +185.7 ps, because the router's extractor puts 8% more
@@ -273,3 +289,42 @@ The partition's routed standard cells fell from 4,240.0 to 4,127.0 um², and
 its utilization from 50.2% to 49.4% (``make outline-check``: cells, 52.3 um²
 of taps and 3,531.3 um² of SRAMs in a core of 15,599.6 um²), within 48% and
 two points. The ``outline-check`` row of ``signoff/pending`` is closed.
+
+Mutants and assertions
+----------------------
+
+The four survivors of record 10 each got a better test (``tb/README.rst``,
+Limits). ``backpressure`` now bounds when the input resumes after a drain
+without copy, which catches ``ret_copy_q`` stuck at 1 (partition 105), and
+``reset_core`` bounds the first transfer after a core reset, which catches
+the early release of the register block's side (top 20). The loop pipeline's
+clock gate must be off while a finished frame waits for its grant; monitors
+on that enable run in ``make bench`` and ``make gating-fault``, which plants
+``decoding`` taken as ``active`` (partition 102) in a copy of the RTL and
+must see it fail. Sign-off's bench may not bind into the design, so sign-off
+still counts 102 as a survivor. ``make mutant-equiv`` proves top 12
+(``checked_iteration`` bit 1 inverted) equivalent at every port of its
+module from a reset, and proves a control patch that inverts only the loaded
+bit not equivalent.
+
+.. list-table:: Sign-off ``mutants``
+   :header-rows: 1
+
+   * - Level
+     - Record 10: all / control, survivors
+     - Rows 17 and 18: all / control, survivors
+   * - Partition
+     - 100% / 90%: 102, 105
+     - 100% / 95%: 102 (caught by ``make gating-fault``)
+   * - Top
+     - 93.3% / 100%: 12, 20
+     - 96.7% / 100%: 12 (equivalent, ``make mutant-equiv``)
+
+The core's three hand-over assertions fired at the first clock edge of a
+simulation that holds ``rst_n`` low from time 0 without an edge, when the
+registers start at 1 or at random: the top's reset synchronizer clears only
+at that edge, so the core saw both resets high there. Each property is now
+judged from the edge after its attempt starts (``|=>``), which changes the
+guard and not the design. All twelve runs pass from all ones and from two
+random starts, a planted violation still fires the assertion, and
+``reset_core`` runs from all ones in every sign-off bench.

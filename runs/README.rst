@@ -202,6 +202,16 @@ figure that rests on the SRAM abstracts (typical view only) is an estimate.
      - 0
      - 1,916 hold buffers
      - `Hold buffers and correlation <11_hold_buffers_and_correlation.rst>`_
+   * - 19
+     - ``mussel_top``
+     - routed, partitions balanced for both corners, whole sign-off in a clean checkout
+     - +77.7 (flow, ECO)
+     - 0
+     - -0.18 (FF, sign-off), +3.9 (flow)
+     - 0 over real capacity
+     - 0
+     - 1,902 hold buffers
+     - `Hold buffers and correlation <11_hold_buffers_and_correlation.rst>`_
 
 Overflow and DRC are not measured before routing. Hold is repaired after the
 clock tree. DRC is the router's count after the ECO stage.
