@@ -27,39 +27,44 @@ at each end.
      - Partition, record 10
      - Partition, row 17
      - Top, record 10
-     - Top, row 19
+     - Top, row 20
    * - Scan links
      - 1,933 (157.1)
      - 558 (44.6)
      - 1,947 (154.2)
-     - 102 (8.2)
+     - 118 (10.1)
    * - SRAM paths
      - 494 (43.4)
      - 451 (39.6)
      - 771 (65.6)
-     - 392 (32.7)
+     - 396 (32.9)
    * - Partition paths
      - –
      - –
      - 1,708 (143.7)
-     - 136 (10.8)
+     - 187 (15.0)
    * - Port paths
      - 586 (52.5)
      - 565 (49.3)
      - 2,360 (193.7)
-     - 817 (67.5)
+     - 1,014 (83.0)
    * - Functional
      - 62 (5.6)
      - 70 (6.3)
      - 298 (23.2)
-     - 455 (36.6)
+     - 585 (46.8)
    * - All
      - 3,075 (258.4)
      - 1,644 (140.1)
      - 7,084 (580.4)
-     - 1,902 (155.8)
+     - 2,300 (187.8)
+   * - Standard cells of the level
+     - 4,240.0
+     - 4,127.0
+     - 2,684.3
+     - 2,265.8
 
-In record 10 the partition's repair put 2,106 hold buffers in after the clock
+The top of row 19, whose ECO kept 5 ps, had 1,902. In record 10 the partition's repair put 2,106 hold buffers in after the clock
 tree, 644 after global routing and 325 in the ECO. At the top the counts were
 3,987, 3,097 and 11.
 
@@ -177,7 +182,7 @@ which repairs them on extracted wires.
 Results by stage
 ----------------
 
-.. list-table:: Rows 17 and 19, by stage (setup WNS at SS / hold WNS at FF, the flow's figures)
+.. list-table:: Rows 17 and 20, by stage (setup WNS at SS / hold WNS at FF, the flow's figures)
    :header-rows: 1
 
    * - Stage
@@ -195,9 +200,12 @@ Results by stage
    * - Routed, extracted
      - +178.5 / +2.5 ps
      - +76.6 / -5.5 ps
-   * - ECO
-     - +178.4 / +11.0 ps, 424 hold buffers, one round
-     - +77.7 / +3.9 ps, 456 hold buffers, one round
+   * - ECO, first round
+     - +178.4 / +11.0 ps, 424 hold buffers
+     - +74.6 / +6.9 ps, 790 hold buffers
+   * - ECO, second round
+     - –
+     - +74.6 / +10.4 ps, 64 hold buffers
 
 Timing correlation
 ------------------
@@ -224,8 +232,9 @@ The ECO stage now measures the partitions on extracted wires and sizes the
 buffers ahead of each clock pin for both corners (``eco_clock_balance.tcl``).
 Balanced at FF alone (row 18), the partitions were 2.1 ps early there and
 9.5 ps late at SS, and flat setup read 9.5 ps less than the top's own. Sized
-for both (row 19), they lie 2.1 to 2.3 ps early at FF and 2.1 to 2.4 ps late
-at SS::
+for both (rows 19 and 20), they lie 2.1 to 2.3 ps early at FF and 2.1 to
+2.4 ps late at SS, and flat timing reads the top's ports 3.1 ps tighter than
+the top's own run at both corners (record 12)::
 
   [INFO FLW-0946] u_core0: registers at 258.1 ps (fast) and 432.0 ps (slow), 0 buffers added, now 253.7 and 424.7 ps against 256.0 and 422.6 ps
 
@@ -237,25 +246,25 @@ at SS::
      - Partition, row 17
      - Top, record 10
      - Top, row 18
-     - Top, row 19
+     - Top, row 20
    * - The flow's last report (ECO, extracted)
      - +182.5 / +10.7 ps
      - +178.4 / +11.0 ps
      - +35.5 / +4.9 ps
      - +77.5 / +6.5 ps
-     - +77.7 / +3.9 ps
+     - +74.6 / +10.4 ps
    * - Sign-off
      - +185.8 / +10.2 ps
      - +185.7 / +10.9 ps
      - +37.7 / +4.6 ps
      - +78.9 / +6.4 ps
-     - CLEAN_TOP
+     - +76.0 / +7.5 ps
    * - Flat timing
      - –
      - –
      - +38.2 / +4.66 ps
      - +69.5 / +6.4 ps
-     - CLEAN_FLAT
+     - +72.9 / +4.4 ps
 
 The clean-checkout sign-off of row 19 then failed the top's hold by 0.18 ps
 at FF, on ``pt_in_data[151]`` into ``u_pass_through.stage_data[151]``::

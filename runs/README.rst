@@ -191,7 +191,7 @@ figure that rests on the SRAM abstracts (typical view only) is an estimate.
      - 0 over real capacity
      - 0
      - 1,644 hold buffers, 49.4%
-     - `Hold buffers and correlation <11_hold_buffers_and_correlation.rst>`_
+     - `Hold buffers and correlation <11_hold_buffers_and_correlation.rst>`_, `Clean sign-off after the closure <12_clean_signoff_closure.rst>`_
    * - 18
      - ``mussel_top``
      - routed, as row 17, partitions balanced at FF in the ECO
@@ -212,6 +212,16 @@ figure that rests on the SRAM abstracts (typical view only) is an estimate.
      - 0
      - 1,902 hold buffers
      - `Hold buffers and correlation <11_hold_buffers_and_correlation.rst>`_
+   * - 20
+     - ``mussel_top``
+     - routed, ECO keeping 10 ps of hold, ``make signoff`` from a clean checkout, SIGNOFF PASS
+     - +76.0 (sign-off), +72.9 flat
+     - 0
+     - +7.5 (FF), +4.4 flat
+     - 0 over real capacity
+     - 0
+     - 2,300 hold buffers
+     - `Clean sign-off after the closure <12_clean_signoff_closure.rst>`_
 
 Overflow and DRC are not measured before routing. Hold is repaired after the
 clock tree. DRC is the router's count after the ECO stage.
