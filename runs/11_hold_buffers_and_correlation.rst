@@ -64,9 +64,10 @@ at each end.
      - 2,684.3
      - 2,265.8
 
-The top of row 19, whose ECO kept 5 ps, had 1,902. In record 10 the partition's repair put 2,106 hold buffers in after the clock
-tree, 644 after global routing and 325 in the ECO. At the top the counts were
-3,987, 3,097 and 11.
+The top of row 19, whose ECO kept 5 ps, had 1,902. In record 10 the
+partition's repair put 2,106 hold buffers in after the clock tree, 644 after
+global routing and 325 in the ECO. At the top the counts were 3,987, 3,097
+and 11.
 
 Causes and fixes
 ----------------
