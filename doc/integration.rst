@@ -87,6 +87,12 @@ balanced to the insertion delay that the Liberty views give. The external
 delays are the port budgets in :doc:`plan`, Timing budgets, with a
 ``BUFx4_ASAP7_75t_L`` driving each input and 10 fF on each output.
 
+In the clean-checkout sign-off of runs/12, the ``clk`` registers of all
+levels, timed flat, were clocked between 436 and 479 ps after ``clk`` at the
+slow corner and between 249 and 305 ps at the fast corner, a skew of 43 and
+56 ps against the 100 ps allowed across the hierarchy. The partitions'
+registers lie within 2.4 ps of the top's mean at both corners.
+
 Ports and layers
 ----------------
 
@@ -117,6 +123,31 @@ at 50 um pitch over the whole block, alternating VDD and VSS along each row and
 column, which land on the block's M9 straps. The IR analysis places a feed
 point at each bump site of :doc:`plan`, Power grid and IR drop, so a chip whose
 bumps fall elsewhere over the block must repeat it.
+
+The specification's 3% of static drop per rail, at 1.25 times the power of the
+power virus, is shared out as 0.8% for each partition instance and 1.6% for
+the top at the power itself; the two levels' drops add. The figures below are
+from the clean-checkout sign-off of runs/12, and are estimates, because the
+SRAMs are abstracts with the specification's power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Power
+     - Partition (VDD / VSS)
+     - Top (VDD / VSS)
+     - Both at 1.25 times the power
+   * - Power virus, limit 8
+     - 24.65 mW a partition, 124.23 mW in all
+     - 0.254% / 0.283%
+     - 1.031% / 1.237%
+     - 1.61% / 1.90%
+   * - Power virus, limit 4
+     - 23.74 mW a partition, 126.58 mW in all
+     - 0.247% / 0.327%
+     - 1.092% / 1.242%
+     - 1.67% / 1.96%
 
 Output order
 ------------
