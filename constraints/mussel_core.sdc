@@ -27,11 +27,9 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # partition ports
-# Every partition port is registered on both sides, so one clk cycle carries a
-# flop, the wire on each side of the pin edge and the capturing flop.
-#   941 ps period - 28 ps uncertainty - 100 ps skew allowed across the hierarchy = 813 ps
-#   813 ps split evenly gives each side 406 ps for its flop and its own wire
-#   the other side's share and the skew appear as a port delay of 941 - 28 - 406 = 507 ps
+# each port is registered on both sides, and each side gets half of the cycle
+# left after uncertainty and the 100 ps hierarchy skew, 406 ps, so the other
+# side's share and the skew stand outside as 941 - 28 - 406 = 507 ps
 set partition_inputs [get_ports {rst_n in_valid in_first in_data* in_sequence* in_framing in_abort cfg_* ret_grant ret_copy}]
 set partition_outputs [get_ports {in_free ret_request ret_valid ret_kind ret_data* sts_*}]
 set_input_delay {*}$outside -max 507 $partition_inputs
@@ -40,9 +38,9 @@ set_output_delay {*}$outside -max 507 $partition_outputs
 set_output_delay {*}$outside -min 0 $partition_outputs
 
 # scan ports
-# Chains run straight from the top's scan pins to the partition, so the top's
-# tester budget of 4,000 ps and up to 2,000 ps of its wire stand outside in
-# shift. In function the chain ends are timed like the other partition ports.
+# the chains run straight from the top's scan pins, so in shift the top's
+# tester budget of 4,000 ps and up to 2,000 ps of its wire stand outside, and in
+# function the chain ends are timed like the other partition ports
 if {$sdc_mode eq "shift"} {
   set_input_delay {*}$outside -max 6000 [get_ports {scan_en scan_in*}]
   set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]

@@ -59,35 +59,28 @@ set_output_delay {*}$fabric -max 1250 [get_ports {ahb_hreadyout ahb_hresp ahb_hr
 set_output_delay {*}$fabric -min 0 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
 
 # core reset
-# rst_n is asserted asynchronously and reaches only the reset synchronizer,
+# rst_n is asserted asynchronously and reaches only the reset synchronizers,
 # whose release is timed inside the core domain, so its pin is bounded to one
 # clk period and has no hold requirement
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
-# rst_n is asynchronous and has no hold requirement
 set_false_path -hold -from [get_ports rst_n]
 
 # clock domain crossings
-# The request and acknowledge of the configuration handshake pass through
-# two-flop synchronizers, and the transfer register and the counter snapshot
-# are held stable while the other side samples them under that handshake. The
-# qualifying synchronizer output rises two capturing edges after its input at
-# the earliest, so a bound of one period of the capturing clock keeps every
-# crossing bit settled before it is taken.
+# the handshake's request and acknowledge pass two-flop synchronizers, and the
+# transfer register and counter snapshot are held stable while the other side
+# samples them. the qualifying synchronizer output rises two capturing edges
+# after its input at the earliest, so a bound of one capturing period keeps
+# every crossing bit settled before it is taken, and no crossing has a hold
+# requirement in either direction
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-# fabric to core: synchronized or handshake-qualified, so no hold requirement
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
-# core to fabric: the same handshake and synchronizers in the other direction
 set_max_delay $hclk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-# core to fabric: synchronized or handshake-qualified, so no hold requirement
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 
 # scan ports, south edge
-# The tester takes 4,000 ps of the 10 ns shift cycle on each side. Chains 0 to
+# the tester takes 4,000 ps of the 10 ns shift cycle on each side. chains 0 to
 # 38 are on clk and chain 39 on hclk, so each end is timed against its own
-# clock and scan_en against both. In function the chain ends carry no data,
-# because scan_en is held low, but they still sit on flops and partition pins:
-# they are kept timed with 100 ps outside, since a chain end may have to cross
-# from a partition pin in the centre to the south edge.
+# clock and scan_en against both
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 39} {incr chain} {
@@ -106,6 +99,9 @@ if {$sdc_mode eq "shift"} {
   set_output_delay {*}$fabric -max 4000 [get_ports {scan_out[39]}]
   set_output_delay {*}$fabric -min 0 [get_ports {scan_out[39]}]
 } else {
+  # the chain ends carry no data in function, but they still sit on flops and
+  # partition pins, so they keep 100 ps outside because an end may cross from a
+  # partition pin in the centre to the south edge
   set_input_delay {*}$outside -max 100 [get_ports $core_scan_in]
   set_input_delay {*}$outside -min 0 [get_ports $core_scan_in]
   set_output_delay {*}$outside -max 100 [get_ports $core_scan_out]
