@@ -2,8 +2,8 @@
 
 LAYOUT_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 LAYOUT_BUILD := $(LAYOUT_HOME)/build
-# Every layout stage runs on eight threads, so that a rebuild repeats the
-# layout exactly.
+# every layout stage runs on eight threads, so that a rebuild repeats the
+# layout exactly
 LAYOUT_THREADS := 8
 PNR ?= openroad
 DRAW ?= openroad
@@ -18,15 +18,14 @@ SHARED_SCRIPTS := $(wildcard $(LAYOUT_HOME)/flow/scripts/scan_*.tcl) $(LAYOUT_HO
 CORE_SCRIPTS := $(wildcard $(LAYOUT_HOME)/flow/scripts/core_*.tcl) $(SHARED_SCRIPTS)
 TOP_SCRIPTS := $(wildcard $(LAYOUT_HOME)/flow/scripts/top_*.tcl) $(SHARED_SCRIPTS)
 
-# The synthesized netlist and the flow's constraints enter the flow as the
-# results of its own synthesis, which therefore never runs. Each later stage
-# starts from the database that the one before saved.
-# each level's layout inputs, counted by content (see the root Makefile)
+# layout inputs of each level, counted by content
 STAMP_FILES_layout_mussel_core = flow/mussel_core/flow.sdc constraints/mussel_core.sdc \
   constraints/mussel_core_func.sdc flow/mussel_core/config.mk $(CORE_SCRIPTS) macros/ram_1r1w_128x64.lef macros/ram_1r1w_128x64.lib
 STAMP_FILES_layout_mussel_top = flow/mussel_top/flow.sdc constraints/mussel_top.sdc \
   constraints/mussel_top_func.sdc flow/mussel_top/config.mk $(TOP_SCRIPTS)
 
+# the synthesized netlist and the flow's constraints enter the flow as the
+# results of its own synthesis, which therefore never runs
 define layout_stages
 $(2)/1_synth.odb: build/$(1)/synth/synth.v $(STAMPS)/layout_$(1).sha $(3)
 	mkdir -p $(2)
@@ -81,8 +80,8 @@ ECO_SCRIPTS_mussel_top := $(addprefix $(LAYOUT_HOME)/flow/scripts/,eco_clock_bal
 
 $(eval $(call layout_stages,mussel_core,$(CORE_RESULTS)))
 
-# The routed partition's abstract and timing models, which the top is laid
-# out with, each model written in a session with its corner alone.
+# the routed partition's abstract and timing models for the top, each model
+# written in a session with its corner alone
 PARTITION_VIEWS := $(LAYOUT_BUILD)/mussel_core/views
 PARTITION_VIEW_FILES := $(PARTITION_VIEWS)/mussel_core.lef \
   $(foreach corner,slow typical fast,$(PARTITION_VIEWS)/mussel_core_$(corner).lib)

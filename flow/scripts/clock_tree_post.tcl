@@ -1,5 +1,5 @@
-# Port budgets count from the mean clock arrival, which exists only once the
-# tree is built, so the constraints are read again before repair.
+# port budgets count from the mean clock arrival, which exists only once the
+# tree is built, so the constraints are read again before repair
 set ::clock_tree_built 1
 source $::env(MUSSEL_SDC)
 set_propagated_clock [all_clocks]

@@ -1,10 +1,7 @@
 # scan chains by clock leaf
-# The chains were stitched by location before the tree existed, so most links
-# joined flops on different leaf buffers, whose skew then took a hold buffer
-# each. Once the tree is built, each chain keeps its flops, its first and its
-# last, and takes the rest leaf by leaf: from the last flop taken, the nearest
-# flop of the same leaf, and when the leaf is done, the nearest flop of
-# another. A link between two flops on one leaf has no skew.
+# the chains were stitched by location before the tree existed, so most links
+# joined flops on different leaf buffers and took a hold buffer each for their
+# skew. a link between two flops on one leaf has no skew
 
 set block [ord::get_db_block]
 

@@ -1,9 +1,3 @@
-# Every signal pin stands on the south edge, on M5 tracks clear of the supply
-# straps, in the order of the data flow from west to east: channel words in,
-# configuration, reset and scan, then status and return words out. The clock
-# pin is last, at the east end, so the four copies at the top bring their
-# clock pins together at the centre crossing.
-
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die_width [expr {[[$block getDieArea] dx] / double($dbu)}]
@@ -21,6 +15,9 @@ proc bus_bits {block pattern} {
   return [lmap bit [lsort -integer -index 0 $bits] {lindex $bit 1}]
 }
 
+# south edge pins in data-flow order, west to east
+# clk is last, at the east end, so that the four copies at the top bring their
+# clock pins together at the centre crossing
 set order {}
 foreach pattern {
   in_free in_valid in_first in_abort in_sequence* in_framing in_data*

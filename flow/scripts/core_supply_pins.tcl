@@ -1,12 +1,11 @@
-# Supply pins are M5 pads where the top's M8 straps cross this partition's
-# straps. The top's M8 straps of each net have a pitch of LANDING_PITCH, with
-# a VDD strap on the partition's horizontal centre line and VSS halfway
-# between, so every orientation of the partition lands on the same pads.
-
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die_height [expr {[[$block getDieArea] dy] / double($dbu)}]
 
+# supply pads where the top's M8 straps cross the M5 straps
+# the top's M8 straps of each net have a pitch of LANDING_PITCH, with a VDD
+# strap on the partition's horizontal centre line and VSS halfway between, so
+# every orientation of the partition lands on the same pads
 set landing_pitch $::env(LANDING_PITCH)
 set landing_half [expr {$::env(LANDING_HEIGHT) / 2.0}]
 set centre_y [expr {$die_height / 2.0}]
@@ -43,7 +42,6 @@ foreach net_name {VDD VSS} phase {0.0 0.5} {
   }
   utl::info FLW 907 "$net_name: $pads M5 pads at the top's landing points"
 }
-
 
 # SRAM supply vias with an M4 pad that the kit allows
 source $::env(MUSSEL_HOME)/flow/scripts/sram_pin_vias.tcl

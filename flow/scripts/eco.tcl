@@ -4,7 +4,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Extraction reaches timing only through a SPEF, read for every corner.
+# extraction reaches timing only through a SPEF, read for every corner
 proc extract_routed {spef} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
@@ -20,9 +20,9 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# Repair round on the extracted wires, keeping ECO_HOLD_MARGIN of hold and
-# 10 ps of setup in hand. Setup is repaired in the same call, because the
-# hold buffers of a port path can push it past its setup budget.
+# one repair round on the extracted wires
+# setup is repaired in the same call, because the hold buffers of a port path
+# can push it past its setup budget
 proc eco_round {round} {
   set block [ord::get_db_block]
 
@@ -40,12 +40,12 @@ proc eco_round {round} {
   repair_timing -setup_margin 10 -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
   detailed_placement
 
-  # Hold buffers that land away from their loads can break the slew limit.
+  # hold buffers that land away from their loads can break the slew limit
   repair_design_helper
   detailed_placement
 
-  # Every net on a new, moved or resized cell loses its wires, so that the
-  # router lays it again from fresh guides.
+  # every net on a new, moved or resized cell loses its wires, so that the
+  # router lays it again from fresh guides
   set touched {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -79,10 +79,9 @@ proc eco_round {round} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
-# The nets that a round routes again can come out longer than the repair
-# assumed: one top build ended its first round at -0.48 ps of hold, another at
-# +3.85 ps, which sign-off read as -0.18 ps. Up to two more rounds repair on
-# the new wires while hold ends more than 1 ps short of the margin.
+# the nets that a round routes again can come out longer than the repair
+# assumed, so up to two more rounds repair on the new wires while hold ends
+# more than 1 ps short of the margin
 set ::env(ECO_HOLD_MARGIN) [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
 for {set round 1} {$round <= 3} {incr round} {
   eco_round $round

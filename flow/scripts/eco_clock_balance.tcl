@@ -1,11 +1,7 @@
 # partition clocks on the extracted wires
-# The tree's stage balances the partitions' registers against the top's on
-# placement estimates, and after routing they came out 17 ps ahead at the
-# fast corner. Flat timing then took its port budgets from a mean clock
-# arrival 14 ps earlier than the top's own sign-off did. Here each
-# partition's clock pin gets buffers of the kind already ahead of it until its
-# registers lie within half a buffer of the top's mean at the fast corner,
-# and then the buffers ahead of it are sized to bring both corners close.
+# the tree's stage balances the partitions on placement estimates, which left
+# the routed partitions early at the fast corner and moved the mean arrival
+# that every port budget counts from, so they are balanced again here
 
 source [file join [file dirname [info script]] top_clock_views.tcl]
 
@@ -51,10 +47,9 @@ foreach inst [$block getInsts] {
     incr added
   }
 
-  # The delay buffers ahead of the pin are sized, one at a time and twice
-  # over, for the smaller of the larger miss at either corner: buffers slow
-  # down by about 1.6 times from the fast corner to the slow one, and the
-  # partitions' trees by less, so one corner alone left the other 9.5 ps off.
+  # the delay buffers ahead of the pin are sized for both corners at once,
+  # because buffers slow down by about 1.6 times from the fast corner to the
+  # slow one and the partitions' trees by less
   set chain {}
   set chain_pin $pin
   while {1} {

@@ -1,5 +1,5 @@
-# Hold buffers that find no room in a crowded band are placed beyond it and
-# drive long wires, so slew and load are repaired again on the global routes.
+# hold buffers that find no room in a crowded band are placed beyond it and
+# drive long wires, so slew and load are repaired again on the global routes
 global_route -start_incremental
 repair_design_helper
 detailed_placement

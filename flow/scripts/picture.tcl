@@ -1,7 +1,3 @@
-# Draws a placed layout from its DEF, with the cells, macros, fences and pins
-# but without the supply grid, which would hide them. LEFS, DEF, PICTURE and
-# PICTURE_WIDTH come from the environment.
-
 foreach lef $::env(LEFS) {
   read_lef $lef
 }
@@ -10,6 +6,7 @@ read_def $::env(DEF)
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Nets/*" visible true
+# the supply grid would hide the cells
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/*" visible true
@@ -20,7 +17,7 @@ gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Regions" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 
-# A session that has never drawn a window has no view size, so the area is given.
+# a session that has never drawn a window has no view size, so the area is given
 set die [[ord::get_db_block] getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]
 save_image -area $area -width $::env(PICTURE_WIDTH) $::env(PICTURE)

@@ -1,5 +1,3 @@
-# Stops the flow on an illegal macro or an unconnected supply pin in a placed
-# database. ODB_FILE names the database.
 read_db $::env(ODB_FILE)
 
 set block [ord::get_db_block]

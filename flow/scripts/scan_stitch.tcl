@@ -1,10 +1,3 @@
-# Chains are stitched by location once the cells have their first global
-# placement. SCAN_CHAINS names, for each clock domain, the scan_in and
-# scan_out bits that carry its chains, so no chain mixes domains. The
-# domain's flops are cut into as many vertical strips as it has chains, and
-# each chain runs up the west half of its strip and back down the east half,
-# beginning and ending near the pin edge.
-
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -38,8 +31,8 @@ proc location {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# A chain must not end on the first stage of a synchronizer: the flop whose D
-# comes straight from a flop of another domain.
+# a chain must not end on the first stage of a synchronizer, the flop whose D
+# comes straight from a flop of another domain
 proc first_stage {inst domain} {
   set net [[$inst findITerm D] getNet]
   if {$net eq "NULL"} {
@@ -56,7 +49,7 @@ proc first_stage {inst domain} {
   return 0
 }
 
-# scan flops by domain
+# scan flops by domain, since SCAN_CHAINS gives each clock its own chains
 set flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
@@ -90,8 +83,8 @@ proc drop_dangling {net} {
   }
 }
 
-# Port buffering ran before the chains existed, so each chain end gets a port
-# buffer of the same kind as the other outputs have.
+# port buffering ran before the chains existed, so each chain end gets a port
+# buffer of the same kind as the other outputs have
 set port_buffer ""
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
@@ -106,6 +99,10 @@ if {$port_buffer eq ""} {
   utl::error FLW 914 "no buffered output port to take the port buffer from"
 }
 
+# chains by location
+# each domain's flops are cut into as many vertical strips as it has chains,
+# and each chain runs up the west half of its strip and back down the east
+# half, so it begins and ends near the pin edge
 set band [expr {round(4.32 * $dbu)}]
 dict for {domain bits} $::env(SCAN_CHAINS) {
   if {![dict exists $flops $domain]} {
@@ -167,7 +164,7 @@ dict for {domain bits} $::env(SCAN_CHAINS) {
       }
     }
 
-    # the RTL ties each scan output low; that tie is dropped
+    # the RTL's tie on each scan output is dropped
     set old [$scan_out getNet]
     $scan_out disconnect
     drop_dangling $old

@@ -1,13 +1,10 @@
-# Every rising-edge flop becomes its scan twin, with the scan enable on SE.
-# The platform's scan flops have no asynchronous reset, so a flop with one
-# (the reset synchronizer) keeps its master and stays off the chains. The scan
-# twin has more pins than the flop, so the swap makes a new instance of the
-# same name.
-
 set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
+# rising-edge flops to their scan twins
+# the platform's scan flops have no asynchronous reset, so a flop with one
+# (the reset synchronizer) keeps its master and stays off the chains
 set swapped 0
 set kept {}
 foreach inst [$block getInsts] {
@@ -24,6 +21,8 @@ foreach inst [$block getInsts] {
     utl::error FLW 904 "no scan twin for [$inst getName] ([$master getName])"
   }
 
+  # the scan twin has more pins than the flop, so it is a new instance of the
+  # same name
   set name [$inst getName]
   set nets [lmap pin {D CLK QN} {[$inst findITerm $pin] getNet}]
   $inst rename "${name}_swapped"

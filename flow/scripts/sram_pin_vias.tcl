@@ -1,6 +1,7 @@
-# The SRAMs have no layout, so the grid's via onto an SRAM supply stripe is
-# all the M4 drawn there, and its 96 nm pad breaks rule M4.W.3. Each one is
-# replaced by a via with a 72 nm pad on the same cut.
+# the SRAMs have no layout, so the grid's via onto an SRAM supply stripe is all
+# the M4 drawn there, and a pad that is an even multiple of the M4 width (96 nm
+# on the stripes) breaks rule M4.W.3. each such via is replaced on the same cut
+# by one whose pad is the largest odd multiple within it (72 nm)
 
 proc mussel_replace_sram_pin_vias {} {
   set block [ord::get_db_block]

@@ -1,8 +1,3 @@
-# The tree builder balances the top's registers against a larger partition
-# insertion delay than the views give, which left the partitions' registers
-# some 85 ps ahead of the top's at the slow corner. Buffers ahead of each
-# partition's clock pin bring its registers to the mean arrival of the top's
-# own, both taken at the slow corner.
 set ::clock_tree_built 1
 source $::env(MUSSEL_SDC)
 set_propagated_clock [all_clocks]
@@ -10,6 +5,10 @@ estimate_parasitics -placement
 
 source [file join [file dirname [info script]] top_clock_views.tcl]
 
+# partition clocks at the slow corner
+# the tree builder balances the top's registers against a larger partition
+# insertion delay than the views give, so buffers ahead of each partition's
+# clock pin bring its registers to the mean arrival of the top's own
 set block [ord::get_db_block]
 set target [mean_clock_arrival clk slow]
 foreach inst [$block getInsts] {

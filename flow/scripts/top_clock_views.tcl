@@ -35,7 +35,6 @@ proc scene_arrival {pin scene} {
   return [expr {($early + $late) / 2}]
 }
 
-
 # the partition's registers at a corner
 proc partition_arrival {pin corner} {
   set view $::env(PARTITION_VIEWS)/mussel_core_$corner.lib

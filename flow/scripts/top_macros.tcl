@@ -1,16 +1,15 @@
-# The four partitions stand 2 x 2 with their pin edges facing the horizontal
-# channel and their clock pins at the centre crossing.
-
 source [file join [file dirname [info script]] top_geometry.tcl]
+
+# partitions 2 x 2, pin edges facing the horizontal channel
 
 place_macro -macro_name u_core0 -location [list $west_x $north_y] -orientation R0 -exact
 place_macro -macro_name u_core1 -location [list $east_x $north_y] -orientation MY -exact
 place_macro -macro_name u_core2 -location [list $west_x $south_y] -orientation MX -exact
 place_macro -macro_name u_core3 -location [list $east_x $south_y] -orientation R180 -exact
 
-# The four SRAMs stand against the east edge with their pins facing west, the
-# reorder banks on either side of the horizontal channel's centre line, the
-# fallback buffer's channel words above them and its decisions below.
+# SRAMs against the east edge, pins facing west
+# the reorder banks stand on either side of the horizontal channel's centre
+# line, the fallback buffer's channel words above them and its decisions below
 proc macros_of {block pattern} {
   set found {}
   foreach inst [$block getInsts] {
@@ -33,9 +32,9 @@ foreach inst [concat [macros_of $block fakeram_256x64] [macros_of $block fakeram
 set fallback [lsort -command {apply {{a b} {expr {[[$b getMaster] getHeight] - [[$a getMaster] getHeight]}}}} $fallback]
 set stack [list [lindex $fallback 0] {*}$reorder [lindex $fallback 1]]
 
-# Abutting SRAMs leave the lowest pins and the M4 supply stripes of one too
+# abutting SRAMs leave the lowest pins and the M4 supply stripes of one too
 # close to the edge of the next, so the stack keeps ten M4 tracks between
-# neighbours.
+# neighbours
 set stack_gap 0.48
 set reorder_height [expr {[[[lindex $reorder 0] getMaster] getHeight] / double($dbu)}]
 set y [expr {$crossing_y + $reorder_height + $stack_gap * 2.5 + [[[lindex $stack 0] getMaster] getHeight] / double($dbu)}]
@@ -45,16 +44,12 @@ foreach inst $stack {
   place_macro -macro_name [$inst getName] -location [list [expr {$core_right - $width}] [expr {round($y / $pitch) * $pitch}]] -orientation R0 -exact
 }
 
-# Each unit is fenced into its band: the distributor, register block and reset
-# synchronizer west of the partitions, the output units between them and the
-# SRAMs, and the pass-through in the vertical channel clear of the crossing.
-# The band fences are centred on the horizontal channel and only as tall as
-# their cells need at FENCE_DENSITY, so that wide buses stay compact. The
-# register block has a fence of its own at the north end of the west band,
-# under its AHB pins, because its buses dropping into the centred fence
-# crowded the band's corner past what detailed routing could clear. Repair
-# buffers join no fence, and the rest of each band, the horizontal channel and
-# the margins stay open to them.
+# unit fences
+# the band fences are centred on the horizontal channel and only as tall as
+# their cells need at FENCE_DENSITY, so that wide buses stay compact. the
+# register block has its own fence under its AHB pins, because its buses
+# dropping into the centred fence crowded the band's corner past what detailed
+# routing could clear. repair buffers join no fence
 set sram_x [expr {$core_right - [[[lindex $stack 0] getMaster] getWidth] / double($dbu)}]
 set halo 1.0
 set bands [list \

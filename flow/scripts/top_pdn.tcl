@@ -1,9 +1,3 @@
-# The top's mesh is on M8 and M9 alone, VDD and VSS alternating. M8 carries a
-# VDD strap on each partition's centre line, so its stacked vias land on the
-# partitions' M5 pads. Most of the top's drop is the mesh's spreading
-# resistance between bumps 100 um apart, hence M8 straps of the kit's largest
-# width and M9 at half the landing pitch.
-
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -16,6 +10,8 @@ set core_left [expr {[$core xMin] / double($dbu)}]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
 set die_width [expr {[$die dx] / double($dbu)}]
 
+# M8 carries a VDD strap on each partition's centre line, so that its stacked
+# vias land on the partitions' M5 pads
 set partition_centre_y {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "mussel_core"} {
@@ -33,12 +29,15 @@ foreach y $partition_centre_y {
 }
 set m8_offset [expr {fmod([lindex $partition_centre_y 0] - $core_bottom, $landing)}]
 
-# bumps on a centred 50 um array; an M9 pair straddles each bump column
+# bumps on a centred 50 um array, with an M9 pair straddling each bump column
 set bump $::env(BUMP_PITCH)
 set bump_columns [expr {int($die_width / $bump)}]
 set first_bump_x [expr {$die_width / 2.0 - $bump * ($bump_columns - 1) / 2.0}]
 set m9_pitch $::env(M9_PITCH)
 set m9_offset [expr {fmod($first_bump_x - $m9_pitch / 4.0 - $core_left + $m9_pitch, $m9_pitch)}]
+# most of the top's drop is the mesh's spreading resistance between bumps
+# 100 um apart, hence M8 straps of the kit's largest width and M9 at half the
+# landing pitch
 set m8_width $::env(M8_WIDTH)
 set m9_width $::env(M9_WIDTH)
 
@@ -58,15 +57,14 @@ add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch $m9_pitch -spacing [e
   -offset $m9_offset -starts_with POWER
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-# Default via arrays above M6 break the spacing rules of V6 and of V8. A stack
-# from M5 to M8 takes at most eight rows of cuts: the full crossing would give
-# an M6 pad 1.5 um tall, and the kit allows M6 at most 640 nm (rule M6.W.2);
-# eight rows give 600 nm. top_stack_vias.tcl then doubles each stack.
+# default via arrays above M6 break the spacing rules of V6 and V8, and the
+# full crossing would give an M6 pad 1.5 um tall where rule M6.W.2 allows
+# 640 nm, so a stack from M5 to M8 takes at most eight rows of cuts (600 nm).
+# top_stack_vias.tcl then doubles each stack
 add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 8
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# SRAMs: their M4 supply stripes join the M5 straps through one cut each, as
-# in the partition
+# SRAM M4 stripes to the M5 straps, one cut each as in the partition
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram_256x64} \
   -orient {R0 MY MX R180} -halo {0 0 0 0}
 add_pdn_connect -grid sram -layers {M4 M5} -max_rows 1

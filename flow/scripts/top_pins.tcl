@@ -1,13 +1,11 @@
-# Ports stand on the edges of their interfaces, the streaming ports beside the
-# horizontal channel where their units are fenced. The pass-through enters and
-# leaves over the vertical channel that holds its stages, and the clock pin
-# stands at the north end of that channel, above the centre crossing where the
-# four partitions have their clock pins.
-
 source [file join [file dirname [info script]] top_geometry.tcl]
 set die_width [expr {[[$block getDieArea] dx] / double($dbu)}]
 set die_height [expr {[[$block getDieArea] dy] / double($dbu)}]
 
+# interfaces on their edges
+# the streaming ports stand beside the horizontal channel where their units are
+# fenced, and the pass-through enters and leaves over the vertical channel that
+# holds its stages
 set reach 70.0
 set pass_through [list [expr {$crossing_x - $reach}] [expr {$crossing_x + $reach}]]
 set west_of_it [list 0 [expr {$crossing_x - $reach}]]
@@ -36,9 +34,9 @@ set west_scan [lmap port [get_ports scan_*] {
 set_io_pin_constraint -region bottom:[join $west_of_it -] -pin_names $west_scan
 set_io_pin_constraint -region bottom:[join $east_of_it -] -pin_names $east_scan
 
-# The SRAMs along the east edge block M1 to M4 only, and the pin placer
+# the SRAMs along the east edge block M1 to M4 only, and the pin placer
 # refuses an edge that a macro touches, so the output pins are placed here on
-# M6 over them, spread evenly on its tracks.
+# M6 over them, spread evenly on its tracks
 set east_pins [lsort -dictionary [lmap port [get_ports {dec_* fb_*}] {get_name $port}]]
 set track_count [expr {int(2 * $span / 0.064)}]
 set first_track [expr {ceil(([lindex $beside_crossing 0] - 0.016) / 0.064)}]
@@ -50,5 +48,7 @@ foreach name $east_pins {
   incr index
 }
 
+# clk at the north end of the vertical channel, above the centre crossing
+# where the four partitions have their clock pins
 place_pin -pin_name clk -layer M7 -location [list [expr {round($crossing_x / 0.064) * 0.064 + 0.016}] $die_height] \
   -pin_size {0.032 0.256} -force_to_die_boundary

@@ -1,7 +1,3 @@
-# Rule M6.W.2 limits a stacked via from M5 to M8 to eight rows of cuts. Each
-# such stack is replaced by two, 702 nm apart, where the crossing of the M5 and
-# M8 shapes is tall enough for both, as on a partition's landing pad.
-
 # metal trimmed to 11 nm beyond the cuts, north and south
 proc mussel_trimmed_via {block via} {
   set name "[$via getName]_trimmed"
@@ -32,6 +28,9 @@ proc mussel_trimmed_via {block via} {
   return $trimmed
 }
 
+# rule M6.W.2 limits a stacked via from M5 to M8 to eight rows of cuts, so
+# each such stack is replaced by two, 702 nm apart, where the crossing of the
+# M5 and M8 shapes is tall enough for both, as on a partition's landing pad
 proc mussel_double_stacked_vias {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]

@@ -1,7 +1,3 @@
-# Supply pins are the bumps: a square pad on each site of the 50 um array,
-# VDD and VSS alternating along rows and columns, with a pin wherever the pad
-# covers an M9 strap of its net.
-
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -27,6 +23,9 @@ foreach net_name {VDD VSS} {
   $bterm setSpecial
 }
 
+# bump pins
+# a square pad on each site of the 50 um array, VDD and VSS alternating along
+# rows and columns, gives a pin wherever it covers an M9 strap of its net
 set count {VDD 0 VSS 0}
 for {set column 0} {$column < $columns} {incr column} {
   for {set row 0} {$row < $rows} {incr row} {
@@ -55,7 +54,6 @@ for {set column 0} {$column < $columns} {incr column} {
   }
 }
 utl::info FLW 931 "bump pins on M9: [dict get $count VDD] VDD, [dict get $count VSS] VSS, on a $columns x $rows array"
-
 
 # SRAM supply vias with an M4 pad that the kit allows, and two stacks from M5
 # to M8 at each crossing
