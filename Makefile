@@ -19,9 +19,9 @@ help:
 	@echo "make signoff         both levels to GDS, their whole sign-off runs, the limit-4 drop runs and the own checks"
 	@echo "make handoff         GDS, LEF, Liberty by corner, netlist, SPEF and SDC by mode of both levels"
 
-# A checkout is laid anew with new dates, so a stage's inputs are counted by
-# content: the stamp STAMPS/NAME.sha of the files in STAMP_FILES_NAME is
-# rewritten only when one of them changes, and stages depend on the stamp.
+# a fresh checkout gives every file a new date, so a stage depends on the
+# stamp STAMPS/NAME.sha of the files in STAMP_FILES_NAME, which is rewritten
+# only when their content changes
 STAMPS := $(abspath build)/stamps
 
 $(STAMPS)/%.sha: FORCE
@@ -57,9 +57,9 @@ cases-check:
 bench:
 	scripts/run_bench.sh
 
-# The bench's own runner binds monitors on the loop pipeline's clock gates,
-# which the sign-off bench may not do. The mutant that clocks the loop while a
-# finished frame waits for its grant, planted into a copy of the RTL, must fail.
+# gating monitors against a planted mutant
+# the mutant clocks the loop pipeline while a finished frame waits for its
+# grant, and the bench's own runner must fail on it in a copy of the RTL
 GATING_FAULT := build/gating_fault
 .PHONY: gating-fault
 gating-fault:
@@ -104,10 +104,9 @@ ci-layout:
 	$(MAKE) --no-print-directory check-core-floorplan
 	$(MAKE) --no-print-directory equiv-core-placed early
 
-# The sign-off of the design: every level rebuilt to GDS (ECO stage included),
-# the command's whole run on the partition and then on the top, the second
-# drop analysis on the limit-4 run of each, and the project's own checks on
-# the routed layouts. Every step runs; the target fails if any of them fails.
+# sign-off of the design
+# every step runs even after another has failed, and the target fails if any
+# of them failed
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_JOBS ?= 8
 SIGNOFF_STEPS := whole-core whole-top workload4-core workload4-top own-routed floorplan-routed flat-routed hotspots

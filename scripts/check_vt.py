@@ -3,9 +3,9 @@
 
 usage: check_vt.py LEVEL=DEF...
 
-Every standard cell with a function counts: tap, fill and decap cells, macros
-and partitions are left out. The check fails when SLVT cells are more than
-28% of a level's cells.
+Every standard cell with a function counts, and tap, fill and decap cells,
+macros and partitions are left out. The check fails when SLVT cells are more
+than 28% of a level's cells.
 """
 
 import collections

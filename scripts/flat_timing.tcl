@@ -18,9 +18,9 @@ if {[llength $partitions] != 4} {
   exit 1
 }
 
-# Parasitics and clock trees come with a sign-off run of each level, and port
-# budgets then count from the mean clock arrival. The placed netlists have
-# neither, so their clocks stay ideal and skew is not measured.
+# parasitics and clock trees come with a sign-off run of each level, and port
+# budgets then count from the mean clock arrival. the placed netlists have
+# neither, so their clocks stay ideal and skew is not measured
 set propagated [expr {$::env(FLAT_CLOCKS) eq "propagated"}]
 if {$::env(FLAT_TOP_SPEF) ne ""} {
   read_spef $::env(FLAT_TOP_SPEF)

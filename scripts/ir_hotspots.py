@@ -1,14 +1,14 @@
 #!/usr/bin/env python3
 """Hot spots of a static IR analysis: the worst drop, where, and on which layer.
 
-usage: ir_hotspots.py IR_DIR DEF VOLTS [--nets VDD,VSS] [--top N]
+usage: ir_hotspots.py IR_DIR DEF VOLTS [--nets VDD,VSS] [--top N] [--size MASTER=WIDTHxHEIGHT]...
 
 IR_DIR holds the sign-off run's NET.voltage.csv files (instance, terminal,
-layer, x, y, voltage). DEF gives the placed instances, so that each node is
-named by the partition instance, SRAM or band it lies in. For a power net the
-drop is VOLTS minus the node's voltage, for a ground net the node's voltage.
-Prints, for each net, the worst node, the worst drop on each layer and the N
-worst nodes; exits 1 if a file is missing, empty or has a line it cannot read.
+layer, x, y, voltage). The placed blocks of DEF whose masters have a --size
+name each node by the partition instance or SRAM that it lies in, and any
+other node lies in the rows. For a power net the drop is VOLTS minus the
+node's voltage, and for a ground net the node's voltage. A file that is
+missing, empty or has a line that cannot be read fails the script.
 """
 
 import argparse

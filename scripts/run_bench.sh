@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
-# Builds the top-level testbench with Verilator and runs it, all runs or those named.
-# Usage: scripts/run_bench.sh [RUN...]
+# usage: scripts/run_bench.sh [RUN...]
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -12,12 +11,13 @@ if [[ ${#runs[@]} -eq 0 ]]; then
     runs=(workload workload4 converge fail mixed backpressure reset_core reset_fabric config framing fallback_order drain_phase)
 fi
 
-# Every run holds both resets low from time 0. reset_core also starts every register at 1, so the
-# synchronizers start released until the first edge, as design.json gives it.
+# reset_core starts every register at 1, as design.json gives it, so the reset synchronizers
+# read as released until the first edge
 declare -A start_state=([reset_core]=+verilator+rand+reset+1)
 
-# Sources in compile order. The gating monitors bind into the design, which the sign-off bench
-# may not do, so only this script adds them.
+# sources in compile order
+# the gating monitors bind into the design, which the sign-off bench may not do, so only this
+# script adds them
 core=()
 for file in "$rtl"/core/*.sv; do
     [[ $file == "$rtl"/core/mussel_code_pkg.sv ]] || core+=("$file")
