@@ -6,8 +6,9 @@ The table gives each fault that a case could show, with its severity, the fix
 taken in the plan or in :doc:`interface` (or the reason for none) and the run
 or check that covers it. Rows 1 to 12 come from the review of the plan and
 rows 13 to 17 from a second reading of it. The third group holds the review of
-the changes that those fixes made, and the fourth the review of the power
-grid's change after the first sign-off of the top (``runs/`` 09).
+the changes that those fixes made, the fourth the review of the power grid's
+change after the first sign-off of the top (``runs/`` 09), and the fifth the
+review of the clock tree and scan order change (``runs/`` 11).
 
 In the last column, a name in code type such as ``mixed`` is a run of the
 top-level testbench, started as ``+test=mixed``. Sign-off checks are named as
@@ -269,8 +270,8 @@ floorplan check are the project's own scripts.
 |     |          | whole buffers, so up to half a buffer (6.6 ps  | buffer ahead of each partition's clock   | signoff-flat-routed``,   |
 |     |          | at FF) is left, which moves flat timing's mean | pin is sized for the smaller of the      | runs/11                  |
 |     |          | by up to 5.6 ps and leaves an input path that  | larger miss at either corner. The ECO    |                          |
-|     |          | the ECO holds at its margin short of hold in   | keeps 5 ps of hold.                      |                          |
-|     |          | flat timing. Balanced at FF alone, the         |                                          |                          |
+|     |          | the ECO holds at its margin short of hold in   | keeps 5 ps of hold in the partition and  |                          |
+|     |          | flat timing. Balanced at FF alone, the         | 10 ps at the top.                        |                          |
 |     |          | partitions also came 9.5 ps late at SS, and    |                                          |                          |
 |     |          | flat setup read 9.5 ps less than the top's     |                                          |                          |
 |     |          | own.                                           |                                          |                          |

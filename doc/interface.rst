@@ -79,7 +79,7 @@ distributor checks every word against these rules:
    * - Word received
      - Outcome
    * - ``ch_first`` while no frame is open
-     - Opens a frame; the word is word 0.
+     - Opens a frame as its word 0.
    * - No ``ch_first`` while no frame is open
      - Discarded. This is how the distributor finds frame alignment after a
        reset or a framing error. It is not counted.
@@ -115,7 +115,7 @@ sender that resumes in mid-frame after a reset loses only the partial frame.
 synchronized reset is released it stays low until the configuration has been
 transferred from the register block (see `Configuration transfer`_). It is also
 low while the distributor's two input registers are full, which happens only
-when a word opens a frame and no core offers a free channel buffer: that word
+when a word opens a frame and no core offers a free channel buffer. That word
 waits, one more word is taken behind it, and ``ch_ready`` then falls. Inside an
 accepted frame no core ever stalls the input once its word 2 has been taken.
 
@@ -186,7 +186,7 @@ Words 0 to 143 are the frame's channel words, exactly as they were received.
 Words 144 to 287 carry the last decisions of column blocks 0 to 143 in bits
 63:0, with bits 127:64 zero. Streaming starts once the whole frame is in the
 buffer. Because of the grant rule below, failed frames leave ``fb_`` in input
-order; ``fb_status`` identifies each one.
+order, and ``fb_status`` identifies each one.
 
 .. list-table::
    :header-rows: 1
@@ -198,7 +198,7 @@ order; ``fb_status`` identifies each one.
    * - ``fb_valid``
      - out
      - 1
-     - Word valid; held with the word until ``fb_ready`` is high.
+     - Word valid. Held with the word until ``fb_ready`` is high.
    * - ``fb_ready``
      - in
      - 1
@@ -224,8 +224,8 @@ in the fallback buffer, and of that frame itself, can therefore always reach
 ``dec_``, whatever the receiver does with ``fb_ready``. The receiver may
 therefore hold ``fb_ready`` low until it has seen the ``dec_status`` of the
 frame on ``fb_`` without a deadlock. It must not hold ``dec_ready`` low while
-it waits for ``fb_``: with four frames waiting in the reorder, a failed frame
-younger than them cannot be granted, and so never reaches ``fb_``.
+it waits for ``fb_``, because with four frames waiting in the reorder a failed
+frame younger than them cannot be granted, and so never reaches ``fb_``.
 
 One failed frame holds the return bus for 437 cycles (grant round trip,
 decisions and copy) and the fallback buffer for about 720 cycles with
@@ -317,7 +317,7 @@ The register block is an AHB-Lite slave on ``hclk``, on the north edge.
 A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]``
 are high (NONSEQ or SEQ). Bursts are taken as a sequence of single transfers,
 and ``ahb_hprot`` is ignored. Only word transfers (``ahb_hsize`` = 2) to a
-word-aligned address of the map below are supported: any other transfer gets
+word-aligned address of the map below are supported. Any other transfer gets
 the two-cycle ERROR response and has no effect. Every supported transfer
 completes with OKAY and no wait state, so ``ahb_hreadyout`` is low only in the
 first cycle of an ERROR response. Writes to read-only registers are ignored.
@@ -412,9 +412,9 @@ handshake that runs continuously:
    core domain waits for the acknowledge to fall before it starts again.
 
 Both directions pass through two-stage synchronizers. A round takes about
-eight ``hclk`` and eight ``clk`` cycles, some 30 ns. ``STATUS.commit_pending`` is set by a ``COMMIT`` write and by
-``hresetn``, and cleared when a transfer that was loaded after that write or
-reset has completed.
+eight ``hclk`` and eight ``clk`` cycles, some 30 ns. ``STATUS.commit_pending``
+is set by a ``COMMIT`` write and by ``hresetn``, and cleared when a transfer
+that was loaded after that write or reset has completed.
 
 The handshake belongs to the core domain's reset. Its register-block side
 (request synchronizer, acknowledge and transfer state) is reset by ``rst_n``
@@ -424,7 +424,7 @@ through a two-stage reset synchronizer of its own on ``hclk``, not by
 ``hclk`` edge at the earliest. A core reset therefore restarts both sides, and
 after it the core side raises its request only once it has seen the
 acknowledge low. A fabric reset leaves the handshake running. The transfer
-register and the counter snapshot have no reset: the transfer register is
+register and the counter snapshot have no reset. The transfer register is
 loaded only while the acknowledge is low, and the snapshot only when the core
 side raises its request.
 
@@ -445,10 +445,10 @@ Resets
    * - Reset
      - What it does
    * - ``rst_n`` alone
-     - Every ``clk`` register but the pass-through returns to its reset value:
-       frames in the cores, the reorder and the fallback buffer are lost, the
-       sequence number and the counters return to 0, ``dec_valid`` and
-       ``fb_valid`` go low, and ``ch_ready`` goes low. The core-domain
+     - Every ``clk`` register but the pass-through returns to its reset value.
+       Frames in the cores, the reorder and the fallback buffer are lost, the
+       sequence number and the counters return to 0, and ``dec_valid``,
+       ``fb_valid`` and ``ch_ready`` go low. The core-domain
        configuration is marked invalid. After release, ``ch_ready`` rises only
        when a configuration transfer that started after the release has
        completed, so the first frame is decoded with the live configuration.
@@ -457,7 +457,7 @@ Resets
    * - ``hresetn`` alone
      - The register block returns to its reset values, staged and live
        configuration included, and ``commit_pending`` is set. The handshake
-       carries on: a transfer in flight completes with the data that was
+       carries on. A transfer in flight completes with the data that was
        loaded before the reset, and the next transfer carries the reset
        configuration, which clears ``commit_pending`` when it completes.
        Decoding, the outputs and the pass-through carry on.
@@ -470,7 +470,7 @@ synchronous reset reaches every register behind the synchronizer and the
 partition's own reset register. ``hresetn`` needs one ``hclk`` cycle, as in
 AHB-Lite.
 
-No port accepts a transfer while the logic behind it is in reset:
+No port accepts a transfer while the logic behind it is in reset.
 ``ch_ready``, ``dec_valid`` and ``fb_valid`` are low while ``rst_n`` or its
 synchronized release is pending, and the register block takes no AHB transfer
 while ``hresetn`` is low. An AHB transfer in the first ``hclk`` cycle after
@@ -486,27 +486,27 @@ Requests that meet on one resource
    * - Case
      - Outcome
    * - ``COMMIT`` write in the cycle a transfer is loaded
-     - The transfer carries the configuration from before the write; the next
+     - The transfer carries the configuration from before the write. The next
        one carries the new one, and ``commit_pending`` stays set until it has
        completed.
    * - Configuration reaching the core domain while a frame is being loaded
      - The frame keeps the configuration it took at its first word. The new one
        applies from the next frame whose first word is accepted.
    * - Drain of a core against the output read of the same reorder memory
-     - The drain writes; the output read waits a cycle. ``dec_valid`` stays high
-       from a two-word prefetch.
+     - The drain writes, and the output read waits a cycle. ``dec_valid``
+       stays high from a two-word prefetch.
    * - Two cores whose frames can be granted in the same cycle
      - The older frame is granted first. Only one core drains at a time.
    * - Two failed frames and one fallback buffer
-     - The older one takes the buffer; the younger one waits, holding its core,
-       until the buffer has been streamed out on ``fb_``.
+     - The older one takes the buffer. The younger one waits, holding its
+       core, until the buffer has been streamed out on ``fb_``.
    * - A core that has a failed frame in its channel-buffer copy and a newly
        finished frame
      - The core requests the drain of the new frame only after the copy has
        left the return bus.
    * - ``fb_`` and ``dec_`` stalled together
-     - See `Fallback output`_: ``fb_ready`` may wait for ``dec_``, never the
-       reverse.
+     - ``fb_ready`` may wait for ``dec_``, never the reverse (see
+       `Fallback output`_).
    * - Read of a register in the transfer after a write to it
      - The read returns the written value.
    * - Fallback disabled while failed frames are in flight
@@ -516,8 +516,8 @@ Partition ports
 ---------------
 
 ``mussel_core`` has the ports below, all on its pin edge. Every one of them but
-``clk``, ``rst_n`` and the scan ports is registered at the partition boundary on
-both sides: a core output comes straight from a register, a core input goes
+``clk``, ``rst_n`` and the scan ports is registered at the partition boundary
+on both sides. A core output comes straight from a register, a core input goes
 straight into one, and the top does the same. A signal therefore takes two
 ``clk`` edges from the register that drives it to the register that takes it.
 ``rst_n`` comes from the top's reset synchronizer and may pass one more
@@ -614,7 +614,7 @@ register inside the core. ``scan_en`` and the chains are never registered.
    * - ``ret_grant``
      - in
      - 1
-     - A one-cycle pulse: the drain is granted.
+     - A one-cycle pulse that grants the drain.
    * - ``ret_copy``
      - in
      - 1
@@ -627,7 +627,7 @@ register inside the core. ``scan_en`` and the chains are never registered.
    * - ``ret_kind``
      - out
      - 1
-     - 0: a decision block; 1: half a channel word.
+     - 0 for a decision block, 1 for half a channel word.
    * - ``ret_data``
      - out
      - 64
@@ -659,14 +659,18 @@ sent.
 The return path is busy from a grant until the last word that the grant asks
 for has arrived, and after a grant the top ignores that core's
 ``ret_request`` until it has seen it low. The top grants a drain when all of
-these hold: the return path is not busy; the
-frame's sequence number *n* satisfies *n* - *oldest* < 4 (modulo 256), where
-*oldest* is the oldest frame not yet fully output on ``dec_``; and, for a
-failed frame whose fallback is enabled, the fallback buffer is empty and every
-frame older than *n* has been granted its drain. The top sets ``ret_copy``
-exactly for a failed frame whose fallback is enabled. A core never holds a
-grant while it waits, so a frame that cannot be granted blocks no other core.
-Among frames that can be granted in the same cycle, the oldest wins.
+these hold:
+
+- The return path is not busy.
+- The frame's sequence number *n* satisfies *n* - *oldest* < 4 (modulo 256),
+  where *oldest* is the oldest frame not yet fully output on ``dec_``.
+- For a failed frame whose fallback is enabled, the fallback buffer is empty
+  and every frame older than *n* has been granted its drain.
+
+The top sets ``ret_copy`` exactly for a failed frame whose fallback is enabled.
+A core never holds a grant while it waits, so a frame that cannot be granted
+blocks no other core. Among frames that can be granted in the same cycle, the
+oldest wins.
 
 Frame hand-over in a core
 ~~~~~~~~~~~~~~~~~~~~~~~~~

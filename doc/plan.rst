@@ -37,8 +37,8 @@ The script writes the table of shifts into ``model/basematrix.json`` and the
 core's table into ``rtl/core/mussel_code_pkg.sv``. Both are generated files.
 
 Encoding is systematic: the parity bits *p* solve H\ :sub:`p` *p* =
-H\ :sub:`u` *u* over GF(2) for user bits *u*. The decoder does not encode; the
-model encodes the test frames.
+H\ :sub:`u` *u* over GF(2) for user bits *u*. The decoder does not encode,
+and the test frames are encoded by the model.
 
 Decoding rule
 -------------
@@ -460,58 +460,60 @@ views give it. ``hclk`` serves only the register block.
 
 The partition's tree starts at its clock pin at the east end of the pin edge.
 The tree builder is bounded to 30 ps of skew, because unbounded it spends skew
-on timing. The SRAM clock pins stay on the macro tree that the builder gives them. It
-clocks them some 25 ps after the flops that drive their inputs, so their
-50 ps of hold takes about 500 hold buffers in the partition. Three ways to
-clock them earlier were measured and none gained (runs/11): hung on the
-nearest register leaf, they came 30 um of wire later still; tapped off the
-trunk 40 ps ahead of the registers, they spread the registers' arrivals from
-14 to 25 ps; and behind a buffer of their own beside a tree buffer, they
+on timing. The SRAM clock pins stay on the macro tree that the builder gives
+them. It clocks them some 25 ps after the flops that drive their inputs, so
+their 50 ps of hold takes about 500 hold buffers in the partition. Three ways
+to clock them earlier were measured (runs/11), and none gained. Hung on the
+nearest register leaf, the SRAMs came 30 um of wire later still. Tapped off
+the trunk 40 ps ahead of the registers, they spread the registers' arrivals
+from 14 to 25 ps. Behind a buffer of their own beside a tree buffer, they
 arrived as late as before.
 
 Scan chains are stitched by location after the first global placement and
-reordered once the tree is built: each chain keeps its flops and its ends and
+reordered once the tree is built. Each chain keeps its flops and its ends and
 takes them leaf buffer by leaf buffer, each flop followed by the nearest flop
 of its own leaf. A link within one leaf has no skew and needs no hold buffer.
 
 At the top the builder takes a larger insertion delay for the partitions than
-their routed views give, so a script adds buffers ahead of each partition's
-clock pin until the partitions' registers arrive with the mean of the top's
-own at the slow corner. That is judged on placement estimates, and the routed
-partitions came out 17 ps early at the fast corner, which moved flat timing's
-mean arrival, the reference of every port budget, 14 ps ahead of the top's
-own. The ECO stage therefore measures again on the extracted wires, adds
-buffers until the partitions' registers lie within half a buffer of the
-top's mean at the fast corner, and then sizes every buffer ahead of each
+their routed views give. A script therefore adds buffers ahead of each
+partition's clock pin until the partitions' registers arrive with the mean of
+the top's own at the slow corner. That is judged on placement estimates, and
+the routed partitions came out 17 ps early at the fast corner. This moved flat
+timing's mean arrival, the reference of every port budget, 14 ps ahead of the
+top's own. The ECO stage therefore measures again on the extracted wires and
+adds buffers until the partitions' registers lie within half a buffer of the
+top's mean at the fast corner. It then sizes every buffer ahead of each
 partition's clock pin for the smaller of the larger miss at either corner,
-since buffers slow down more than the partitions' trees from the fast corner
-to the slow one.
+because buffers slow down more than the partitions' trees from the fast
+corner to the slow one.
+
 The top is laid out with the routed partition's LEF and one Liberty view per
 corner, each written from the routed database and its parasitics in a session
 with that corner alone and from constraints without ``set_driving_cell``.
 
-Hold is repaired twice: after the tree, on placement estimates, with a margin
-of 8 ps in the partition and 7 ps at the top, and in the ECO stage on the
-extracted wires with 5 ps in the partition and 10 ps at the top, in up to
-three rounds while the rerouted wires leave hold more than 1 ps short of the
-margin. The top's ECO keeps more because its extraction and sign-off's read
-the pass-through inputs up to 4.5 ps apart at 1% of the endpoints near the
-limit. Global routing repairs setup, slew and load only, because its
-estimates put the clock 13 ps (partition) and 21 to 32 ps (top) later than
-sign-off's extraction. The margins before routing come from runs/11: of the
-endpoints within 30 ps of hold by the placement estimates, 1% lost more than
-4.3 ps (partition) and 3.6 to 7.2 ps (top) by sign-off's extraction.
+Hold is repaired twice. After the tree it is repaired on placement estimates
+with a margin of 8 ps in the partition and 7 ps at the top. The ECO stage
+repairs it again on the extracted wires with 5 ps in the partition and 10 ps at
+the top, in up to three rounds while the rerouted wires leave hold more than 1
+ps short of the margin. The top's ECO keeps more because its extraction and
+sign-off's read the pass-through inputs up to 4.5 ps apart at 1% of the
+endpoints near the limit. Global routing repairs setup, slew and load only,
+because its estimates put the clock 13 ps (partition) and 21 to 32 ps (top)
+later than sign-off's extraction. The margins before routing come from runs/11,
+where 1% of the endpoints within 30 ps of hold by the placement estimates lost
+more than 4.3 ps (partition) and 3.6 to 7.2 ps (top) by sign-off's extraction.
 
 The behaviour of each reset is specified in the Resets section of
 :doc:`interface`. ``rst_n`` is asserted asynchronously and released by four
-two-stage synchronizers: one on ``clk`` for the core domain and one on
-``hclk`` for the register-block side of the handshake, both in the west band,
-and one on ``clk`` at each edge that gates the port signals (``ch_ready`` in
-the west band, ``dec_valid`` and ``fb_valid`` in the east band), so that no
+two-stage synchronizers. One on ``clk`` serves the core domain and one on
+``hclk`` the register-block side of the handshake, both in the west band. One
+more on ``clk`` stands at each edge that gates the port signals (``ch_ready``
+in the west band, ``dec_valid`` and ``fb_valid`` in the east band), so that no
 reset path to a port crosses the die. Every other flop has a synchronous
 reset, because ASAP7's scan flops have no asynchronous one, and the
-synchronizers' eight flops are the only ones kept off the scan chains. The synchronized reset goes to the cores without a boundary register
-and may pass one more register inside them. ``hresetn`` resets the register
+synchronizers' eight flops are the only ones kept off the scan chains. The
+synchronized reset goes to the cores without a boundary register and may pass
+one more register inside them. ``hresetn`` resets the register
 block directly.
 
 The modes are ``func`` and ``shift``. Scan is full, and no chain mixes clock
@@ -589,13 +591,14 @@ the placed cells to 3,898 um\ :sup:`2`, with 52 um\ :sup:`2` of taps. At 48%,
 counted as cells, taps and macros over the core, the core then needs (3,898 +
 52 + 3,531) / 0.48 = 15,590 um\ :sup:`2`, about 105.5 x 147.6 um at 1.4:1.
 
-The outline is 105.84 x 148.23 um: 245 steps of 0.432 um, a multiple of both
-the site and the M5 pitch, by 549 rows. The height is set by the top's grid:
-the partition rows of the top must stand a whole number of landing pitches
-apart, and 148.23 + 11.77 = 160 um is 16 pitches of 10 um with a channel under
-12 um. The rows stop one row short of the north and south edges and the core
-two sites short of the west and east edges, so that no rail reaches the
-boundary. The placed partition fills 48.0% of its 15,600 um\ :sup:`2` core.
+The outline is 105.84 x 148.23 um, which is 245 steps of 0.432 um (a multiple
+of both the site and the M5 pitch) by 549 rows. The height is set by the top's
+grid. The partition rows of the top must stand a whole number of landing
+pitches apart, and 148.23 + 11.77 = 160 um is 16 pitches of 10 um with a
+channel under 12 um. The rows stop one row short of the north and south edges
+and the core two sites short of the west and east edges, so that no rail
+reaches the boundary. The placed partition fills 48.0% of its
+15,600 um\ :sup:`2` core.
 
 The two channel buffers stand against the west and east edges with their pins
 facing inward, the west one mirrored (MY) because the macro's pins are on its
@@ -657,13 +660,14 @@ The west band holds the input distributor, the register block, the reset
 synchronizers and the core-domain configuration and counters. Each band's
 logic is fenced only as tall as its units need, centred on the horizontal
 channel, and the register block has a fence of its own at the north end of
-the west band, under its AHB pins. The east band is
-31 um wide, which is a SRAM's 16.72 um, a halo of about 2 um and a column of
-about 12 um for the output reorder, the grant logic and the fallback buffer.
-The four top SRAMs stand against the east edge with their pins facing west, the
-two reorder memories nearest the horizontal channel, 0.48 um apart. Their stack
-is 3 x 42.0 + 84.0 + 3 x 0.48 = 211.4 um of the 323.7 um edge. The macros block M1 to M4 only, so the
-``dec_`` and ``fb_`` pins of the east edge are reached over them on M6.
+the west band, under its AHB pins. The east band is 31 um wide, which is an
+SRAM's 16.72 um, a halo of about 2 um and a column of about 12 um for the
+output reorder, the grant logic and the fallback buffer. The four top SRAMs
+stand against the east edge with their pins facing west, the two reorder
+memories nearest the horizontal channel, 0.48 um apart. Their stack is 3 x
+42.0 + 84.0 + 3 x 0.48 = 211.4 um of the 323.7 um edge. The macros block M1
+to M4 only, so the ``dec_`` and ``fb_`` pins of the east edge are reached over
+them on M6.
 
 The top's boundary registers for the partition ports stand with their units in
 the bands, and the horizontal channel holds only wires and their repeaters.
@@ -738,13 +742,13 @@ Power grid and IR drop
 ----------------------
 
 Bumps stand at 50 um pitch over the whole die, alternating VDD and VSS along
-each row and column. On 269.676 x 323.73 um that is 5 x 6 = 30 bump sites, 15 for
-each rail, at x = 34.838 + 50 *i* and y = 36.865 + 50 *j* um, VDD where *i* +
-*j* is even. They feed M9, and each bump is a feed point of sign-off's IR analysis. M8
-and M9 carry the top's mesh and nothing else. M9 runs north to south over the
-whole die, with VDD and VSS straps alternating. M8 runs east to west and
-reaches the partitions' M5 through stacked vias, and the top's own rows
-through straps in the bands and channels.
+each row and column. On 269.676 x 323.73 um that is 5 x 6 = 30 bump sites,
+15 for each rail, at x = 34.838 + 50 *i* and y = 36.865 + 50 *j* um, VDD
+where *i* + *j* is even. They feed M9, and each bump is a feed point of
+sign-off's IR analysis. M8 and M9 carry the top's mesh and nothing else. M9
+runs north to south over the whole die, with VDD and VSS straps alternating.
+M8 runs east to west and reaches the partitions' M5 through stacked vias, and
+the top's own rows through straps in the bands and channels.
 
 The M8 straps over a partition are symmetric about its horizontal centre line,
 with a VDD strap on that line. The partition's M5 straps of each rail are 5.4
@@ -779,12 +783,13 @@ wide and its pads one strap wide and 1.6 um tall, 285 for VDD and 260 for VSS.
 The partition's supply pins are M5 pads at exactly those landing points, so its
 own IR run is fed only there and counts the drop along its M5 straps. Its grid
 is M1 and M2 rails along the rows and M5 straps, which also cross the SRAMs' M4
-supply stripes. Each crossing has one cut, whose M4 pad is 72 nm tall: the
+supply stripes. Each crossing has one cut, whose M4 pad is 72 nm tall. The
 SRAMs have no layout, so the pad is all the M4 drawn there, and a pad of the
-stripe's full 96 nm, an even multiple of the M4 width, breaks the kit's rules. The lane array and rotators are both the hottest area and the
-one that needs the most M2 to M5 tracks. The grid is refined there by
-measurement, and each grid change has its hot-spot figures recorded before and
-after.
+stripe's full 96 nm, an even multiple of the M4 width, breaks the kit's rules.
+
+The lane array and rotators are both the hottest area and the one that needs
+the most M2 to M5 tracks. The grid is refined there by measurement, and each
+grid change has its hot-spot figures recorded before and after.
 
 The limit of 3% of VDD per rail holds at 1.25 times the power-virus power. It
 is shared between the levels, because their drops add. The top gets the larger

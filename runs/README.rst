@@ -110,7 +110,6 @@ figure that rests on the SRAM abstracts (typical view only) is an estimate.
      - –
      - –
      - `First mutant run <03_first_mutants.rst>`_
-
    * - 10
      - ``mussel_core``
      - routed, grid change, whole sign-off
@@ -141,7 +140,6 @@ figure that rests on the SRAM abstracts (typical view only) is an estimate.
      - 0
      - 2,685 own cells
      - `Sign-off after the grid change <10_signoff_after_grid.rst>`_
-
    * - 13
      - ``mussel_core``
      - routed, scan order by leaf, SRAM clocks on the nearest leaf
@@ -224,7 +222,10 @@ figure that rests on the SRAM abstracts (typical view only) is an estimate.
      - `Clean sign-off after the closure <12_clean_signoff_closure.rst>`_
 
 Overflow and DRC are not measured before routing. Hold is repaired after the
-clock tree. DRC is the router's count after the ECO stage.
+clock tree and again in the ECO stage. DRC is the router's count after the ECO
+stage.
 
-Checks of the project's own seen to fail are recorded in
-`Own checks on bad inputs <04_own_checks_bad_inputs.rst>`_.
+The failures of the project's own checks on bad inputs are recorded in
+`Own checks on bad inputs <04_own_checks_bad_inputs.rst>`_, and their run on
+the placed design in
+`Own checks and coverage on the placed design <05_own_checks_and_coverage.rst>`_.
