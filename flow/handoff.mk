@@ -1,35 +1,70 @@
-# Hand-off views of both routed levels for chip integration, in
-# build/handoff/LEVEL: GDS, LEF abstract, Liberty for the slow, typical and
-# fast corners (each written in a session with its corner alone), the final
-# netlist, the final SPEF, and the constraints of each mode written out flat.
-# A MANIFEST lists every file with its SHA-256.
+# Hand-off of both routed levels for chip integration, in build/handoff/LEVEL:
+# GDS, LEF abstract, Liberty for the slow, typical and fast corners (each
+# written in a session with its corner alone), the final netlist, the final
+# SPEF, the constraints of each mode written out flat, and the power-virus
+# activity, power and IR drop of both sign-off workloads. A MANIFEST lists
+# every file with its SHA-256.
 
-HANDOFF := $(LAYOUT_BUILD)/handoff
+HANDOFF ?= $(LAYOUT_BUILD)/handoff
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 HANDOFF_SCRIPT := $(LAYOUT_HOME)/flow/scripts/handoff_views.tcl
+HANDOFF_REPORTS := $(LAYOUT_HOME)/scripts/handoff_reports.py
+HANDOFF_COPIED_mussel_core := $(PARTITION_VIEW_FILES)
 
-define handoff_level
-$(HANDOFF)/$(1)/MANIFEST: $(LAYOUT_BUILD)/$(1)/final/6_final.gds $(2)/6_final.odb $(HANDOFF_SCRIPT) \
+handoff_inputs = $(LAYOUT_BUILD)/$(1)/final/6_final.gds $(LAYOUT_BUILD)/$(1)/final/6_final.def \
+  $(2)/6_final.odb $(2)/6_final.sdc $(2)/6_final.spef \
   $(LAYOUT_HOME)/constraints/$(1).sdc $(foreach mode,$(HANDOFF_MODES),$(LAYOUT_HOME)/constraints/$(1)_$(mode).sdc)
+
+# The hand-off reads the routed layouts and the sign-off runs but never
+# rebuilds them, so a level's rule names none of their files as prerequisites,
+# runs every time, and fails at once when one is missing or out of date.
+define handoff_level
+$(HANDOFF)/$(1)/MANIFEST: FORCE
 	rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
-	grep -v '^set_driving_cell' $(2)/6_final.sdc > $(2)/views.sdc
-	for corner in $(HANDOFF_CORNERS); do \
-	  $(call layout_flow,$(1)) run RUN_SCRIPT=$(HANDOFF_SCRIPT) RUN_LOG_NAME_STEM=handoff_$$$$corner \
-	    HANDOFF_STEP=model CORNERS=$$$$corner HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_DIR=$(HANDOFF)/$(1) \
-	    > /dev/null || exit 1; \
+	for f in $(call handoff_inputs,$(1),$(2)) $(HANDOFF_COPIED_$(1)); do \
+	  test -s $$$$f || { echo "handoff $(1): $$$$f is missing"; exit 1; }; \
 	done
+	for f in $(LAYOUT_BUILD)/$(1)/final/6_final.def $(HANDOFF_COPIED_$(1)); do \
+	  test $$$$f -nt $(2)/6_final.odb || { echo "handoff $(1): $$$$f is older than 6_final.odb"; exit 1; }; \
+	done
+
+	python3 $(HANDOFF_REPORTS) $(1) $(HANDOFF)/$(1) --signoff $(abspath $(SIGNOFF_OUT)) \
+	  --def $(LAYOUT_BUILD)/$(1)/final/6_final.def --limits $(LAYOUT_HOME)/signoff/$(1).limits.toml $$(IR_BLOCKS)
+
+	grep -v '^set_driving_cell' $(2)/6_final.sdc > $(2)/views.sdc
+$(if $(HANDOFF_COPIED_$(1)),$(handoff_netlist),$(handoff_models))
 	for mode in $(HANDOFF_MODES); do \
 	  $(call layout_flow,$(1)) run RUN_SCRIPT=$(HANDOFF_SCRIPT) RUN_LOG_NAME_STEM=handoff_$$$$mode \
 	    HANDOFF_STEP=mode HANDOFF_MODE=$$$$mode CORNERS=slow HANDOFF_DIR=$(HANDOFF)/$(1) > /dev/null || exit 1; \
 	done
 	cp $(LAYOUT_BUILD)/$(1)/final/6_final.gds $(HANDOFF)/$(1)/$(1).gds
 	cp $(2)/6_final.spef $(HANDOFF)/$(1)/$(1).spef
+
 	for f in $(1).gds $(1).lef $(1).v $(1).spef $(foreach c,$(HANDOFF_CORNERS),$(1)_$(c).lib) \
 	  $(foreach m,$(HANDOFF_MODES),$(1)_$(m).sdc); do \
 	  test -s $(HANDOFF)/$(1)/$$$$f || { echo "handoff $(1): $$$$f missing"; exit 1; }; \
 	done
 	cd $(HANDOFF)/$(1) && sha256sum $(1).* $(1)_* > MANIFEST.new && mv MANIFEST.new MANIFEST
+endef
+
+# timing models, LEF and netlist written from the routed level
+define handoff_models
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(call layout_flow,$(1)) run RUN_SCRIPT=$(HANDOFF_SCRIPT) RUN_LOG_NAME_STEM=handoff_$$$$corner \
+	    HANDOFF_STEP=model CORNERS=$$$$corner HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_DIR=$(HANDOFF)/$(1) \
+	    > /dev/null || exit 1; \
+	done
+endef
+
+# The partition's LEF and Liberty are copies of the views the top read. Its
+# netlist is written by the same model session as the top's, in a folder of
+# its own whose model and LEF are dropped.
+define handoff_netlist
+	$(call layout_flow,$(1)) run RUN_SCRIPT=$(HANDOFF_SCRIPT) RUN_LOG_NAME_STEM=handoff_netlist \
+	  HANDOFF_STEP=model CORNERS=slow HANDOFF_CORNERS=slow HANDOFF_DIR=$(HANDOFF)/$(1)/netlist > /dev/null
+	mv $(HANDOFF)/$(1)/netlist/$(1).v $(HANDOFF)/$(1)/$(1).v && rm -r $(HANDOFF)/$(1)/netlist
+	cp $(HANDOFF_COPIED_$(1)) $(HANDOFF)/$(1)/
 endef
 
 $(eval $(call handoff_level,mussel_core,$(CORE_RESULTS)))
