@@ -946,9 +946,10 @@ SRAMs
 ~~~~~
 
 Every SRAM macro has only a typical Liberty view. The constraints derate its
-timing by 10%, as sign-off requires, and the figures below, like every result
-that rests on them, are estimates. The access time of 218 ps becomes 240 ps,
-and the setup of 50 ps becomes 55 ps. Read data is always registered before
+cell delays by 10% each way, and the figures below, like every result that
+rests on them, are estimates. The access time of 218 ps becomes 240 ps. The
+derate does not reach the timing checks, so the setup and hold of 50 ps are
+timed as the views give them. Read data is always registered before
 use, which leaves 941 - 240 - 28 = 673 ps for the wire to its register and that
 register's setup. The address, data and enables come straight from registers.
 The views also ask 50 ps of hold at every corner, which the short paths into
