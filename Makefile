@@ -147,6 +147,7 @@ include tools/tools.mk
 include macros/macros.mk
 include flow/layout.mk
 include flow/handoff.mk
+include scripts/views.mk
 include scripts/checks.mk
 include tools/checks.mk
 include tools/mutants.mk
