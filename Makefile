@@ -17,7 +17,9 @@ help:
 	@echo "make early           early sign-off of both levels' constraints"
 	@echo "make own-checks      four-state reset, scan shift, Vt mix, outline and flat timing (CHECK_STAGE=6_final: routed)"
 	@echo "make signoff         both levels to GDS, their whole sign-off runs, the limit-4 drop runs and the own checks"
-	@echo "make handoff         GDS, LEF, Liberty by corner, netlist, SPEF and SDC by mode of both levels"
+	@echo "make handoff         GDS, LEF, Liberty by corner, netlist, SPEF and SDC by mode of both levels, with the activity, power and drop reports"
+	@echo "make view-check      the hand-off views held to the routed layouts and to sign-off"
+	@echo "make release         make signoff, then make handoff and make view-check"
 
 # a fresh checkout gives every file a new date, so a stage depends on the
 # stamp STAMPS/NAME.sha of the files in STAMP_FILES_NAME, which is rewritten
@@ -106,9 +108,11 @@ ci-layout:
 
 # sign-off of the design
 # every step runs even after another has failed, and the target fails if any
-# of them failed
+# of them failed. The whole runs apply the release bars, under which nothing
+# may stand open.
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_JOBS ?= 8
+SIGNOFF_BARS ?= --release
 SIGNOFF_STEPS := whole-core whole-top workload4-core workload4-top own-routed floorplan-routed flat-routed hotspots
 
 .PHONY: signoff $(addprefix signoff-,$(SIGNOFF_STEPS))
@@ -121,9 +125,9 @@ signoff:
 	else echo "make signoff: failed:$$failed"; exit 1; fi
 
 signoff-whole-core:
-	signoff run signoff/mussel_core.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mussel_core
+	signoff run signoff/mussel_core.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_BARS) --out $(SIGNOFF_OUT)/mussel_core
 signoff-whole-top:
-	signoff run signoff/mussel_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mussel_top
+	signoff run signoff/mussel_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_BARS) --out $(SIGNOFF_OUT)/mussel_top
 signoff-workload4-core:
 	signoff run signoff/mussel_core.toml -j $(SIGNOFF_JOBS) -D workload=workload4 --only power,ir \
 	  --out $(SIGNOFF_OUT)/mussel_core_workload4
@@ -142,6 +146,13 @@ signoff-hotspots:
 	for run in mussel_core mussel_core_workload4; do \
 	  $(MAKE) --no-print-directory ir-hotspots IR_OUT=$(SIGNOFF_OUT)/$$run \
 	    IR_DEF=$(abspath build)/mussel_core/final/6_final.def || exit 1; done
+
+# the release: sign-off first, since the hand-off packages its reports
+.PHONY: release
+release:
+	$(MAKE) --no-print-directory signoff
+	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory view-check
 
 include tools/tools.mk
 include macros/macros.mk
