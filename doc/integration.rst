@@ -963,7 +963,15 @@ Hand-off files
 
 ``make handoff`` writes the views of each level into
 ``build/handoff/LEVEL`` (``mussel_top`` and ``mussel_core``) from the routed
-databases, with ``flow/scripts/handoff_views.tcl``.
+databases, with ``flow/scripts/handoff_views.tcl``. The partition's LEF and
+Liberty are copies of the views that the top's layout and sign-off read.
+Beside the views, each folder holds the power-virus activity and the power and
+drop results of both sign-off workloads, the run at an iteration limit of 8
+(``workload``) and its limit-4 twin (``workload4``), written by
+``scripts/handoff_reports.py`` from the sign-off runs. ``make handoff`` runs
+after ``make signoff`` and fails if a sign-off run is missing or was made on
+another layout. The SRAM power in these reports is the specification's
+estimate, so the power and drop figures are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -993,5 +1001,21 @@ databases, with ``flow/scripts/handoff_views.tcl``.
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - The constraints of each mode, written out flat from ``constraints/``
        on the routed netlist.
+   * - ``LEVEL_activity_workload.tcl.gz``, ``LEVEL_activity_workload4.tcl.gz``
+     - The switching activity (toggle density and duty of every pin and port)
+       that sign-off's power analysis read
+   * - ``LEVEL_activity.rst``
+     - The simulated window of each run, in ns and in clock cycles, and the
+       share of annotated pins
+   * - ``LEVEL_power.rst``
+     - Internal, switching, leakage and total power, and the clock,
+       sequential, combinational and macro groups, with the SRAM estimate
+       marked
+   * - ``LEVEL_ir.rst``
+     - The worst drop of each rail and run in mV and in percent of 0.7 V, with
+       its place, instance and layer, and the 20 worst nodes
+   * - ``LEVEL_ir_RUN_RAIL.png``
+     - The drop map of each run and rail, with block outlines and a colour
+       scale in mV
    * - ``MANIFEST``
      - The SHA-256 sum of every file above.
