@@ -13,6 +13,12 @@ GROUPS = {
                    ("ahb_/h*", "ahb_", "hresetn"), ("scan_", "scan_"), ("rst_n", "rst_n")],
 }
 CLOCK_PORTS = {"clk", "hclk"}
+# A port bounded by set_max_delay -ignore_clock_latency can't be timed from a
+# model, whose arcs hold the clock latency the exception leaves out.
+EXCLUDED = {
+    ("mussel_top", "max", "rst_n"): "set_max_delay -ignore_clock_latency, the model's setup arc holds the "
+                                    "synchronizer's clock latency",
+}
 # a supply pin has many shapes and needs its name on the layer only once
 SUPPLIES = {"VDD", "VSS"}
 
@@ -22,18 +28,6 @@ def group_of(level, port):
         if any(port.startswith(prefix) for prefix in prefixes):
             return label
     return None
-
-
-def worst_by_group(level, slacks):
-    worst = {}
-    for (side, port), value in slacks.items():
-        group = group_of(level, port)
-        if group is None:
-            continue
-        key = (group, side)
-        count, low = worst.get(key, (0, None))
-        worst[key] = (count + 1, value if low is None else min(low, value))
-    return worst
 
 
 def model_slacks(path):
@@ -48,75 +42,75 @@ def model_slacks(path):
 
 
 def signoff_slacks(path):
-    ports = {}
-    rows = []
+    slacks = {}
+    references = []
     for line in path.read_text().splitlines():
         fields = line.split("\t")
-        if fields[0] == "port":
-            ports[fields[1]] = fields[2]
-        elif fields[0] == "slack":
-            rows.append(fields)
-    slacks = {}
-    for _, side, _, at_port, slack, end, start in rows:
-        port = end if at_port == "1" else start if ports.get(start) == "input" else None
-        if port is None or port in CLOCK_PORTS:
-            continue
-        key = (side, port)
-        slacks[key] = min(slacks.get(key, float("inf")), float(slack) * 1000.0)
-    return slacks
+        if fields[0] == "reference":
+            references.append(fields[1:])
+        elif fields[0] in ("max", "min") and fields[1] not in CLOCK_PORTS:
+            slacks[(fields[0], fields[1])] = float(fields[2])
+    return slacks, references
 
 
 def timing(args, lines):
     failures = []
-    lines.append("Timing: hand-off Liberty in a one-instance wrapper against sign-off (ps, worst per port group)")
+    lines.append("Timing: hand-off Liberty in a one-instance wrapper against sign-off's port slacks "
+                 "(ps, worst per port group)")
     lines.append(f"tolerance {args.tolerance:g} ps")
+    excluded = []
     for level in GROUPS:
         for corner, code in CORNERS.items():
             model_file = args.work / f"{level}_{corner}.tsv"
-            signoff_file = args.signoff / level / "timing" / "func" / code / "sta.tsv"
-            for needed in (model_file, signoff_file):
-                if not needed.is_file():
-                    failures.append(f"timing: {needed} missing")
-            if failures and not (model_file.is_file() and signoff_file.is_file()):
+            signoff_file = args.work / f"{level}_{corner}.reference"
+            missing = [path for path in (model_file, signoff_file) if not path.is_file()]
+            if missing:
+                failures += [f"timing: {path} missing" for path in missing]
                 continue
             model = model_slacks(model_file)
-            signoff = signoff_slacks(signoff_file)
-            reference = (args.work / f"{level}_{corner}.reference").read_text().split("\n")
+            signoff, references = signoff_slacks(signoff_file)
             lines.append("")
             lines.append(f"{level} {corner} ({code}), reference late:early " + ", ".join(
-                f"{row.split()[0]} {float(row.split()[2]):.1f}:{float(row.split()[3]):.1f}"
-                for row in reference if row.strip()))
-            lines.append(f"{'group':9} {'check':6} {'ports':>11} {'sign-off':>9} {'model':>9} {'diff':>7} "
+                f"{clock} {float(late):.1f}:{float(early):.1f}" for clock, _, late, early in references))
+            lines.append(f"{'group':9} {'check':6} {'ports':>5} {'sign-off':>9} {'model':>9} {'diff':>7} "
                          f"{'worst port diff':>16}  port")
-            model_worst = worst_by_group(level, model)
-            signoff_worst = worst_by_group(level, signoff)
+
+            for key in sorted(set(model) ^ set(signoff)):
+                if (level, *key) in EXCLUDED:
+                    continue
+                side, port = key
+                failures.append(f"timing {level} {corner} {port} {side}: only "
+                                + ("sign-off" if key in signoff else "the model") + " times it")
             for label, *_ in GROUPS[level]:
                 for side, check in (("max", "setup"), ("min", "hold")):
-                    key = (label, side)
-                    if key not in model_worst and key not in signoff_worst:
+                    ports = sorted(port for port_side, port in set(model) & set(signoff)
+                                   if port_side == side and group_of(level, port) == label
+                                   and (level, side, port) not in EXCLUDED)
+                    for port in sorted(port for port_side, port in set(model) | set(signoff)
+                                       if port_side == side and group_of(level, port) == label
+                                       and (level, side, port) in EXCLUDED):
+                        excluded.append((level, corner, check, port, signoff.get((side, port)),
+                                         model.get((side, port)), EXCLUDED[(level, side, port)]))
+                    if not ports:
                         continue
-                    count_model, worst_model = model_worst.get(key, (0, None))
-                    count_signoff, worst_signoff = signoff_worst.get(key, (0, None))
-                    spread, spread_port = 0.0, "-"
-                    for (port_side, port), value in signoff.items():
-                        if port_side == side and group_of(level, port) == label and (side, port) in model:
-                            gap = model[(side, port)] - value
-                            if abs(gap) > abs(spread):
-                                spread, spread_port = gap, port
-                    if worst_model is None or worst_signoff is None:
-                        diff_text = "absent"
-                        failures.append(f"timing {level} {corner} {label} {check}: only "
-                                        + ("sign-off" if worst_model is None else "the model") + " times it")
-                    else:
-                        diff = worst_model - worst_signoff
-                        diff_text = f"{diff:+7.1f}"
-                        if abs(diff) > args.tolerance:
-                            failures.append(f"timing {level} {corner} {label} {check}: model {worst_model:.1f} ps, "
-                                            f"sign-off {worst_signoff:.1f} ps")
-                    lines.append(f"{label:9} {check:6} {count_signoff:>5}/{count_model:<5} "
-                                 f"{worst_signoff if worst_signoff is not None else float('nan'):9.1f} "
-                                 f"{worst_model if worst_model is not None else float('nan'):9.1f} {diff_text:>7} "
-                                 f"{spread:+16.1f}  {spread_port}")
+                    worst_signoff = min(signoff[(side, port)] for port in ports)
+                    worst_model = min(model[(side, port)] for port in ports)
+                    spread, spread_port = max(((model[(side, port)] - signoff[(side, port)], port) for port in ports),
+                                              key=lambda item: abs(item[0]))
+                    diff = worst_model - worst_signoff
+                    if abs(diff) > args.tolerance:
+                        failures.append(f"timing {level} {corner} {label} {check}: model {worst_model:.1f} ps, "
+                                        f"sign-off {worst_signoff:.1f} ps")
+                    lines.append(f"{label:9} {check:6} {len(ports):>5} {worst_signoff:9.1f} {worst_model:9.1f} "
+                                 f"{diff:+7.1f} {spread:+16.1f}  {spread_port}")
+    if excluded:
+        lines.append("")
+        lines.append("Not compared")
+        lines.append(f"{'level':12} {'corner':8} {'check':6} {'port':8} {'sign-off':>9} {'model':>9}  reason")
+        for level, corner, check, port, theirs, mine, reason in excluded:
+            lines.append(f"{level:12} {corner:8} {check:6} {port:8} "
+                         f"{theirs if theirs is not None else float('nan'):9.1f} "
+                         f"{mine if mine is not None else float('nan'):9.1f}  {reason}")
     return failures
 
 

@@ -59,35 +59,43 @@ set_propagated_clock [all_clocks]
 set arrival {}
 set handle [open $::env(VIEW_REFERENCE)]
 foreach line [split [read $handle] \n] {
-  if {[llength $line] == 4} {
-    lassign $line clock pin late early
+  lassign [split $line \t] kind clock pin late early
+  if {$kind eq "reference"} {
     dict set arrival $clock [list $late $early]
   }
 }
 close $handle
 
+# each port's worst slack, over the paths from an input or to an output
 set out [open $work/${level}_$::env(VIEW_CORNER).tsv w]
-foreach side {max min} {
-  foreach end [sta::find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1] {
-    set start [get_property $end startpoint]
-    set pin [$end pin]
-    set slack [$end slack]
-    set launch [get_property $end startpoint_clock]
-    set capture [$end target_clk]
-    set shift 0.0
-    if {[$start is_top_level_port] && $launch ne "NULL" && [dict exists $arrival [get_name $launch]]} {
-      lassign [dict get $arrival [get_name $launch]] late early
-      set shift [expr {$side eq "max" ? $shift - $late : $shift + $early}]
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  set direction [get_property $port direction]
+  if {$direction ni {input output} || [sta::is_clock_src [sta::get_port_pin $port]]} continue
+  set through [expr {$direction eq "input" ? "-from" : "-to"}]
+  foreach side {max min} {
+    set worst ""
+    foreach end [sta::find_timing_paths $through $port -path_delay $side -group_path_count 1000000 -endpoint_path_count 1] {
+      set shift 0.0
+      set launch [get_property $end startpoint_clock]
+      set capture [$end target_clk]
+      if {[[get_property $end startpoint] is_top_level_port] && $launch ne "NULL"
+          && [dict exists $arrival [get_name $launch]]} {
+        lassign [dict get $arrival [get_name $launch]] late early
+        set shift [expr {$side eq "max" ? $shift - $late : $shift + $early}]
+      }
+      if {[[$end pin] is_top_level_port] && $capture ne "NULL" && [dict exists $arrival [get_name $capture]]} {
+        lassign [dict get $arrival [get_name $capture]] late early
+        set shift [expr {$side eq "max" ? $shift + $late : $shift - $early}]
+      }
+      set slack [expr {[sta::time_sta_ui [$end slack]] + $shift}]
+      if {$worst eq "" || $slack < [lindex $worst 0]} {
+        set worst [list $slack $shift]
+      }
     }
-    if {[$pin is_top_level_port] && $capture ne "NULL" && [dict exists $arrival [get_name $capture]]} {
-      lassign [dict get $arrival [get_name $capture]] late early
-      set shift [expr {$side eq "max" ? $shift + $late : $shift - $early}]
+    if {$worst ne ""} {
+      puts $out [format "%s\t%s\t%.4f\t%.4f" $side $name {*}$worst]
     }
-    set port [expr {[$pin is_top_level_port] ? [get_full_name $pin] : [get_full_name $start]}]
-    if {[string match u_view/* $port]} {
-      set port [string range $port 7 end]
-    }
-    puts $out [format "%s\t%s\t%.4f\t%.4f" $side $port [expr {[sta::time_sta_ui $slack] + $shift}] $shift]
   }
 }
 close $out

@@ -13,19 +13,19 @@ view_cells = $(wildcard $(addprefix $(VIEW_KIT_LIB)/asap7sc7p5t_,$(addsuffix _$(
   INVBUF_LVT INVBUF_SLVT OA_LVT OA_SLVT SEQ_LVT SEQ_SLVT SIMPLE_LVT SIMPLE_SLVT)))
 view_top_partition = $(abspath $(shell grep 'mussel_core_' signoff/mussel_top.toml | sed -n 's/.*$(1) = "\([^"]*\)".*/\1/p'))
 
-# Each level and corner: the reference register's early and late clock
-# arrival on sign-off's database and parasitics, then the model in its wrapper.
+# Each level and corner: the port slacks and the reference register's early
+# and late clock arrival on sign-off's database and parasitics, then the model
+# in its wrapper.
 define view_timing
 $(VIEW_WORK)/$(1)_$(2).tsv: $(VIEW_HANDOFF)/$(1)/$(1)_$(2).lib scripts/view_reference.tcl scripts/view_timing.tcl FORCE
 	@mkdir -p $(VIEW_WORK)
-	@test -s $(SIGNOFF_OUT)/$(1)/timing/func/$(VIEW_CORNER_CODE_$(2))/sta.tsv \
-	  || { echo "view-check: FAIL, no $(SIGNOFF_OUT)/$(1)/timing/func/$(VIEW_CORNER_CODE_$(2))/sta.tsv"; exit 1; }
+	@test -s $(SIGNOFF_OUT)/$(1)/report.json || { echo "view-check: FAIL, no $(SIGNOFF_OUT)/$(1)/report.json"; exit 1; }
 	@VIEW_LEVEL=$(1) VIEW_ROOT=$(CURDIR) VIEW_OUT=$(abspath $(VIEW_WORK)/$(1)_$(2).reference) \
 	  VIEW_LIBS="$(call view_cells,$(2)) $(VIEW_MACRO_LIBS) $(if $(filter mussel_top,$(1)),$(call view_top_partition,$(2)))" \
 	  VIEW_ODB=$(SIGNOFF_OUT)/$(1)/layout/final.odb VIEW_SPEF=$(SIGNOFF_OUT)/$(1)/parasitics/$(VIEW_CORNER_CODE_$(2)).spef \
-	  VIEW_SIGNOFF_TSV=$(abspath $(SIGNOFF_OUT)/$(1)/timing/func/$(VIEW_CORNER_CODE_$(2))/sta.tsv) \
+	  VIEW_SIGNOFF_REPORT=$(abspath $(SIGNOFF_OUT)/$(1)/report.json) VIEW_CORNER_CODE=$(VIEW_CORNER_CODE_$(2)) \
 	  openroad -threads 1 -no_init -exit scripts/view_reference.tcl > $(VIEW_WORK)/$(1)_$(2).reference.log 2>&1 \
-	  || { echo "view-check: FAIL, reference arrival of $(1) $(2)"; tail -3 $(VIEW_WORK)/$(1)_$(2).reference.log; exit 1; }
+	  || { echo "view-check: FAIL, sign-off port timing of $(1) $(2)"; tail -3 $(VIEW_WORK)/$(1)_$(2).reference.log; exit 1; }
 	@VIEW_LEVEL=$(1) VIEW_CORNER=$(2) VIEW_ROOT=$(CURDIR) VIEW_WORK=$(abspath $(VIEW_WORK)) \
 	  VIEW_MODEL=$(abspath $(VIEW_HANDOFF)/$(1)/$(1)_$(2).lib) VIEW_REFERENCE=$(abspath $(VIEW_WORK)/$(1)_$(2).reference) \
 	  VIEW_LIBS="$(VIEW_KIT_LIB)/asap7sc7p5t_INVBUF_LVT_$(VIEW_CORNER_CODE_$(2))_nldm_220122.lib.gz $(VIEW_MACRO_LIBS)" \
