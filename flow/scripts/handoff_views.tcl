@@ -11,6 +11,11 @@ if {$::env(HANDOFF_STEP) eq "mode"} {
   source $::env(SCRIPTS_DIR)/util.tcl
   source $::env(SCRIPTS_DIR)/read_liberty.tcl
   read_db $::env(RESULTS_DIR)/6_final.odb
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+
+  # port budgets count from the register nearest the mean clock arrival, which
+  # the constraints find only once the tree is marked built
+  set ::clock_tree_built 1
   read_sdc $::env(MUSSEL_HOME)/constraints/${name}_$::env(HANDOFF_MODE).sdc
   write_sdc -no_timestamp $out/${name}_$::env(HANDOFF_MODE).sdc
 } else {
