@@ -1000,7 +1000,9 @@ estimate, so the power and drop figures are estimates.
        extraction.
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - The constraints of each mode, written out flat from ``constraints/``
-       on the routed netlist.
+       on the routed netlist, with propagated clocks. Each port delay counts
+       from the clock pin of the register nearest the mean clock arrival
+       (``-reference_pin``), as in sign-off.
    * - ``LEVEL_activity_workload.tcl.gz``, ``LEVEL_activity_workload4.tcl.gz``
      - The switching activity (toggle density and duty of every pin and port)
        that sign-off's power analysis read
