@@ -1002,7 +1002,9 @@ estimate, so the power and drop figures are estimates.
      - The constraints of each mode, written out flat from ``constraints/``
        on the routed netlist, with propagated clocks. Each port delay counts
        from the clock pin of the register nearest the mean clock arrival
-       (``-reference_pin``), as in sign-off.
+       (``-reference_pin``) at the slow corner on the flow's extraction.
+       Sign-off applies the same rule over its three corners on its own
+       extraction, so it may pick another register near the mean.
    * - ``LEVEL_activity_workload.tcl.gz``, ``LEVEL_activity_workload4.tcl.gz``
      - The switching activity (toggle density and duty of every pin and port)
        that sign-off's power analysis read
