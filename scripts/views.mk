@@ -15,7 +15,8 @@ view_top_partition = $(abspath $(shell grep 'mussel_core_' signoff/mussel_top.to
 
 # Each level and corner: the port slacks and the reference register's early
 # and late clock arrival on sign-off's database and parasitics, then the model
-# in its wrapper.
+# in its wrapper. OpenROAD itself reads sign-off's database, because the
+# router refuses its newer schema.
 define view_timing
 $(VIEW_WORK)/$(1)_$(2).tsv: $(VIEW_HANDOFF)/$(1)/$(1)_$(2).lib scripts/view_reference.tcl scripts/view_timing.tcl FORCE
 	@mkdir -p $(VIEW_WORK)
@@ -29,7 +30,7 @@ $(VIEW_WORK)/$(1)_$(2).tsv: $(VIEW_HANDOFF)/$(1)/$(1)_$(2).lib scripts/view_refe
 	@VIEW_LEVEL=$(1) VIEW_CORNER=$(2) VIEW_ROOT=$(CURDIR) VIEW_WORK=$(abspath $(VIEW_WORK)) \
 	  VIEW_MODEL=$(abspath $(VIEW_HANDOFF)/$(1)/$(1)_$(2).lib) VIEW_REFERENCE=$(abspath $(VIEW_WORK)/$(1)_$(2).reference) \
 	  VIEW_LIBS="$(VIEW_KIT_LIB)/asap7sc7p5t_INVBUF_LVT_$(VIEW_CORNER_CODE_$(2))_nldm_220122.lib.gz $(VIEW_MACRO_LIBS)" \
-	  sta -no_init -exit scripts/view_timing.tcl > $(VIEW_WORK)/$(1)_$(2).log 2>&1 \
+	  $(PNR) -threads 1 -no_init -exit scripts/view_timing.tcl > $(VIEW_WORK)/$(1)_$(2).log 2>&1 \
 	  || { echo "view-check: FAIL, model timing of $(1) $(2)"; tail -3 $(VIEW_WORK)/$(1)_$(2).log; exit 1; }
 endef
 $(foreach level,mussel_core mussel_top,$(foreach corner,slow typical fast,$(eval $(call view_timing,$(level),$(corner)))))
