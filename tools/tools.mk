@@ -120,6 +120,9 @@ equiv-core-placed: build/mussel_core/equiv_placed/result.txt
 ROUTER_SETTINGS := $(abspath tools/router_settings.tcl)
 ROUTER_FLOW_VARS := ROUTER_SETTINGS=$(ROUTER_SETTINGS) CTS_ARGS="-max_skew 30"
 
+# timer settings of the sessions that write the hand-off's timing models
+MODEL_SETTINGS := $(abspath tools/model_settings.tcl)
+
 # macro simulation models
 .PHONY: macro-models
 macro-models:
