@@ -51,9 +51,11 @@ endef
 # timing models, LEF and netlist written from the routed level
 define handoff_models
 	for corner in $(HANDOFF_CORNERS); do \
+	  spef=$(abspath $(SIGNOFF_OUT))/$(1)/parasitics/$$$$(case $$$$corner in slow) echo SS;; typical) echo TT;; fast) echo FF;; esac).spef; \
+	  test -s $$$$spef || { echo "handoff $(1): $$$$spef is missing"; exit 1; }; \
 	  $(call layout_flow,$(1)) run RUN_SCRIPT=$(HANDOFF_SCRIPT) RUN_LOG_NAME_STEM=handoff_$$$$corner \
 	    HANDOFF_STEP=model CORNERS=$$$$corner HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_DIR=$(HANDOFF)/$(1) \
-	    > /dev/null || exit 1; \
+	    HANDOFF_SPEF=$$$$spef MODEL_SETTINGS=$(MODEL_SETTINGS) > /dev/null || exit 1; \
 	done
 endef
 
@@ -62,7 +64,8 @@ endef
 # its own whose model and LEF are dropped.
 define handoff_netlist
 	$(call layout_flow,$(1)) run RUN_SCRIPT=$(HANDOFF_SCRIPT) RUN_LOG_NAME_STEM=handoff_netlist \
-	  HANDOFF_STEP=model CORNERS=slow HANDOFF_CORNERS=slow HANDOFF_DIR=$(HANDOFF)/$(1)/netlist > /dev/null
+	  HANDOFF_STEP=model CORNERS=slow HANDOFF_CORNERS=slow HANDOFF_DIR=$(HANDOFF)/$(1)/netlist \
+	  HANDOFF_SPEF=$(2)/6_final.spef > /dev/null
 	mv $(HANDOFF)/$(1)/netlist/$(1).v $(HANDOFF)/$(1)/$(1).v && rm -r $(HANDOFF)/$(1)/netlist
 	cp $(HANDOFF_COPIED_$(1)) $(HANDOFF)/$(1)/
 endef

@@ -1,7 +1,8 @@
 # Hand-off views, one session each. A timing model is written with its corner
 # alone loaded, since with several the fast model gets the slow
 # clock-to-output, and without driving cells, which it would count into every
-# arc.
+# arc. The top's models read sign-off's extraction of their corner, so that
+# they give the timing that was signed off.
 
 set name $::env(DESIGN_NAME)
 set out $::env(HANDOFF_DIR)
@@ -21,9 +22,12 @@ if {$::env(HANDOFF_STEP) eq "mode"} {
 } else {
   source $::env(SCRIPTS_DIR)/load.tcl
   load_design 6_final.odb views.sdc
-  read_spef $::env(RESULTS_DIR)/6_final.spef
+  read_spef $::env(HANDOFF_SPEF)
   set_propagated_clock [all_clocks]
   set_clock_latency -source 0 [all_clocks]
+  if {[info exists ::env(MODEL_SETTINGS)]} {
+    source $::env(MODEL_SETTINGS)
+  }
 
   set corner [lindex $::env(CORNERS) 0]
   write_timing_model $out/${name}_$corner.lib
