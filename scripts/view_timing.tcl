@@ -79,12 +79,12 @@ foreach port [get_ports *] {
       set shift 0.0
       set launch [get_property $end startpoint_clock]
       set capture [$end target_clk]
-      if {[[get_property $end startpoint] is_top_level_port] && $launch ne "NULL"
+      if {[[get_property $end startpoint] is_top_level_port] && $launch ni {NULL {}}
           && [dict exists $arrival [get_name $launch]]} {
         lassign [dict get $arrival [get_name $launch]] late early
         set shift [expr {$side eq "max" ? $shift - $late : $shift + $early}]
       }
-      if {[[$end pin] is_top_level_port] && $capture ne "NULL" && [dict exists $arrival [get_name $capture]]} {
+      if {[[$end pin] is_top_level_port] && $capture ni {NULL {}} && [dict exists $arrival [get_name $capture]]} {
         lassign [dict get $arrival [get_name $capture]] late early
         set shift [expr {$side eq "max" ? $shift + $late : $shift - $early}]
       }
