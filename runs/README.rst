@@ -220,6 +220,26 @@ figure that rests on the SRAM abstracts (typical view only) is an estimate.
      - 0
      - 2,300 hold buffers
      - `Clean sign-off after the closure <12_clean_signoff_closure.rst>`_
+   * - 21
+     - ``mussel_top``
+     - routed, a buffer beside each clock pin after the tree, separate build, withdrawn
+     - +63.9 (sign-off)
+     - 0
+     - +5.65 (FF, sign-off)
+     - 0 over real capacity
+     - –
+     - –
+     - `Release 1.0 <13_release.rst>`_
+   * - 22
+     - both
+     - routed, ``make release`` from a clean checkout of 7b611d4, SIGNOFF PASS under the release bars
+     - +185.7 and +76.0 (sign-off), +72.9 flat
+     - 0
+     - +10.9 and +7.5 (FF), +4.4 flat
+     - 0 over real capacity
+     - 0
+     - 1,644 and 2,300 hold buffers
+     - `Release 1.0 <13_release.rst>`_
 
 Overflow and DRC are not measured before routing. Hold is repaired after the
 clock tree and again in the ECO stage. DRC is the router's count after the ECO
