@@ -408,9 +408,9 @@ Each level has its own clock trees, and the chip's registers on port paths are
 balanced to the level's insertion delay. The table gives the mean clock arrival
 at the level's registers from its clock pin, as sign-off measures it on its own
 extraction with the constraints' derates and a ``BUFx4_ASAP7_75t_L`` driving
-the pin. Beside it stands the range of the clock tree path in the Liberty views,
-which are written from the flow's extraction, for a rising clock with a 20 ps
-input slew.
+the pin. Beside it stands the range of the clock tree path in the Liberty views
+for a rising clock with a 20 ps input slew. The partition's views are written
+from the flow's extraction and the top's from sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -434,27 +434,27 @@ input slew.
    * - ``mussel_top``, ``clk``
      - SS
      - 429.1 ps
-     - 366.9 to 420.9 ps
+     - 370.1 to 427.9 ps
    * - ``mussel_top``, ``clk``
      - TT
      - 323.2 ps
-     - 270.1 to 328.6 ps
+     - 273.6 to 333.8 ps
    * - ``mussel_top``, ``clk``
      - FF
      - 262.8 ps
-     - 214.2 to 275.5 ps
+     - 218.1 to 280.8 ps
    * - ``mussel_top``, ``hclk``
      - SS
      - 137.6 ps
-     - 113.5 to 146.2 ps
+     - 113.8 to 154.1 ps
    * - ``mussel_top``, ``hclk``
      - TT
      - 100.1 ps
-     - 82.3 to 118.7 ps
+     - 81.6 to 126.3 ps
    * - ``mussel_top``, ``hclk``
      - FF
      - 78.9 ps
-     - 63.6 to 102.1 ps
+     - 63.3 to 109.5 ps
 
 The Liberty views are ``build/mussel_core/views/mussel_core_*.lib`` and
 ``build/handoff/mussel_top/mussel_top_*.lib``.
@@ -955,8 +955,57 @@ the live configuration, which reaches the cores before ``ch_ready`` rises.
 Views and sign-off agreement
 ----------------------------
 
-The comparison of the hand-off views with sign-off is recorded by
-``make view-check``.
+``make view-check`` (``scripts/views.mk``) holds the hand-off views to the
+routed layouts and to sign-off. Each Liberty view is read back in a
+one-instance wrapper with its level's ``func`` constraints, drivers and loads,
+and its port slacks are compared with the same ports timed on sign-off's
+database and extraction. Both sides count the port delays from sign-off's
+reference register, and the sign-off side must give sign-off's worst setup and
+hold within 0.5 ps. The check compares the worst slack of each port group
+against a tolerance of 5 ps. It also compares every LEF pin with the routed
+GDS (layer, place and label), the LEF outline with the GDS, and the LEF
+obstructions with every other GDS shape, and it confirms that the partition's
+hand-off views are the files that the top's sign-off reads.
+
+In the clean-checkout run of release 1.0 (run 13 in ``runs/``), the geometry
+and identity parts passed at both levels. The partition's views agree with
+sign-off. The top's views lie up to 8.4 ps from sign-off at the slow corner,
+so ``make view-check`` fails there.
+
+.. list-table:: Largest difference of a port group's worst slack, model minus sign-off (ps)
+   :header-rows: 1
+
+   * - Level
+     - SS
+     - TT
+     - FF
+   * - ``mussel_core``
+     - 3.6
+     - 3.5
+     - 3.0
+   * - ``mussel_top``
+     - 8.4
+     - 6.4
+     - 4.8
+
+Single ports of the partition lie up to 11.6 ps apart (``cfg_seed[0]`` at
+SS), but none of them sets its group's worst slack.
+
+At the top, every ``clk`` port group is off by 5 to 8.4 ps at the slow
+corner, in the direction of a model clock that arrives about 7 ps late.
+Setup is optimistic on inputs (``ch_``, ``pt_in_``, ``fb_ready``,
+``dec_ready``) and pessimistic on outputs, and hold the other way round. The
+``hclk`` ports (``ahb_``) agree within 1.1 ps. The cause is the ``clk`` pin's
+root wire, 156 um of M7 with about 2 kOhm, which a Liberty pin can only give as
+its 21.6 fF of capacitance. A driver of the pin is timed into that lumped
+capacitance, while sign-off times ``BUFx4_ASAP7_75t_L`` into the resistive
+wire. Until this is resolved, the chip should time the top's ports with 9 ps
+of extra setup and hold uncertainty at SS, 7 ps at TT and 5 ps at FF, or time
+the top from its netlist, SPEF and SDC.
+
+``rst_n`` is bounded by ``set_max_delay -ignore_clock_latency`` in the
+constraints, which no Liberty arc can carry. The chip must apply the same
+bound of one ``clk`` period from the pin to the synchronizers.
 
 Hand-off files
 --------------
@@ -990,7 +1039,9 @@ estimate, so the power and drop figures are estimates.
        0.7 V, 25 C) and fast (FF, 0.77 V, 0 C), each written in a session
        with only its own corner loaded, from the final constraints without
        driving cells and with the clocks propagated through the level's
-       trees.
+       trees. The partition's are the views the top was laid out and signed
+       off with, on the flow's extraction. The top's are written from
+       sign-off's extraction of their corner.
    * - ``LEVEL.v``
      - Verilog of the routed level, scan included, without tap, fill and
        decap cells. The top instantiates ``mussel_core`` four times.
