@@ -1,33 +1,62 @@
 source [file join [file dirname [info script]] top_geometry.tcl]
 
 # partitions 2 x 2, pin edges facing the horizontal channel
-
-place_macro -macro_name u_core0 -location [list $west_x $north_y] -orientation R0 -exact
-place_macro -macro_name u_core1 -location [list $east_x $north_y] -orientation MY -exact
-place_macro -macro_name u_core2 -location [list $west_x $south_y] -orientation MX -exact
-place_macro -macro_name u_core3 -location [list $east_x $south_y] -orientation R180 -exact
+foreach inst $partitions {
+  lassign [dict get $partition_sites $inst] x y orientation
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+}
 
 # SRAMs against the east edge, pins facing west
 # the reorder banks stand on either side of the horizontal channel's centre
-# line, the fallback buffer's channel words above them and its decisions below
-proc macros_of {block pattern} {
-  set found {}
-  foreach inst [$block getInsts] {
-    if {[string match $pattern [[$inst getMaster] getName]]} {
-      lappend found $inst
+# line, the fallback buffer's channel words above them and its decisions below.
+# an SRAM belongs to the unit whose output ports its read data reaches first,
+# and the two reorder banks keep the database's order
+proc output_reached {inst} {
+  set nets [lmap iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    $iterm getNet
+  }]
+  set seen [dict create]
+  for {set level 0} {$level < 16 && [llength $nets] > 0} {incr level} {
+    set reached [lsort -unique [lmap net $nets {
+      if {[llength [$net getBTerms]] == 0} continue
+      regsub {_.*} [[lindex [$net getBTerms] 0] getName] {}
+    }]]
+    if {[llength $reached] > 0} {
+      return $reached
     }
+    set next {}
+    foreach net $nets {
+      if {[dict exists $seen $net]} continue
+      dict set seen $net 1
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {![$iterm isInputSignal] || [[$load getMaster] getType] ne "CORE"} continue
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets $next
   }
-  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+  return ""
 }
 
 set reorder {}
 set fallback {}
-foreach inst [concat [macros_of $block fakeram_256x64] [macros_of $block fakeram_256x128]] {
-  if {[string match *reorder* [$inst getName]]} {
-    lappend reorder $inst
-  } else {
-    lappend fallback $inst
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "BLOCK" || $master eq $partition} continue
+  switch [output_reached $inst] {
+    dec {lappend reorder $inst}
+    fb {lappend fallback $inst}
+    default {utl::error FLW 923 "[$inst getName]: its read data reaches neither the decoded nor the fallback output"}
   }
+}
+if {[llength $reorder] != 2 || [llength $fallback] != 2} {
+  utl::error FLW 924 "found [llength $reorder] reorder and [llength $fallback] fallback SRAMs, expected 2 of each"
 }
 set fallback [lsort -command {apply {{a b} {expr {[[$b getMaster] getHeight] - [[$a getMaster] getHeight]}}}} $fallback]
 set stack [list [lindex $fallback 0] {*}$reorder [lindex $fallback 1]]
