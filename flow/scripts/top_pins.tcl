@@ -19,12 +19,13 @@ set_io_pin_constraint -region bottom:[join $pass_through -] -pin_names [get_port
 set_io_pin_constraint -region top:[join $west_of_it -] -pin_names [get_ports {ahb_* hclk hresetn rst_n}]
 
 # scan pins on either side of the pass-through, each next to the partitions
-# whose chains it carries (bits 8k to 8k + 7 belong to u_core<k>)
+# whose chains it carries. the partitions are placed after this step, so the
+# side of each comes from its site
 set east_of_it [list [expr {$crossing_x + $reach}] [expr {$die_width - 1.0}]]
 set east_scan {}
-foreach core {1 3} {
-  for {set bit [expr {8 * $core}]} {$bit < 8 * $core + 8} {incr bit} {
-    lappend east_scan "scan_in\[$bit\]" "scan_out\[$bit\]"
+foreach inst $partitions {
+  if {[lindex [dict get $partition_sites $inst] 0] > $crossing_x} {
+    lappend east_scan {*}[lmap port [dict get $scan_ports $inst] {lindex $port 2}]
   }
 }
 set west_scan [lmap port [get_ports scan_*] {
