@@ -59,8 +59,8 @@ FLAT_MACRO_LIBS := build/macros/fakeram_256x128.lib build/macros/fakeram_256x64.
 # worst drop, its place and layer, from a sign-off run's IR analysis
 IR_OUT ?= build/signoff/mussel_top
 IR_DEF ?= build/mussel_top/final/6_final.def
-IR_BLOCKS := --size mussel_core=105.84x148.23 --size fakeram_256x128=16.72x84 --size fakeram_256x64=16.72x42 \
-  --size ram_1r1w_128x64=$(shell awk '/^ *SIZE/{print $$2 "x" $$4; exit}' macros/ram_1r1w_128x64.lef)
+IR_BLOCKS := --lef $(PARTITION_VIEWS)/mussel_core.lef --lef $(KIT_LEF)/fakeram_256x128.lef \
+  --lef $(KIT_LEF)/fakeram_256x64.lef --lef macros/ram_1r1w_128x64.lef
 
 .PHONY: ir-hotspots
 ir-hotspots:

@@ -17,7 +17,7 @@ import tomllib
 import numpy
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from ir_hotspots import macro_boxes  # noqa: E402
+from ir_hotspots import lef_sizes, macro_boxes  # noqa: E402
 
 RUNS = [("workload", "", 8), ("workload4", "_workload4", 4)]
 RAILS = ["VDD", "VSS"]
@@ -292,11 +292,12 @@ def write_ir(level, runs, def_path, sizes, volts, limit_pct, out_dir):
     die = (int(die_match.group(1)) / float(match.group(1)), int(die_match.group(2)) / float(match.group(1)))
     blocks = []
     for name, (master, x, y, orient) in macro_boxes(def_path).items():
-        if master in sizes:
-            width, height = sizes[master]
-            if orient in ("E", "W", "FE", "FW"):
-                width, height = height, width
-            blocks.append((name.replace("\\", ""), x, y, x + width, y + height))
+        if master not in sizes:
+            raise HandoffError("no LEF gives the size of %s (%s)" % (master, name))
+        width, height = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        blocks.append((name.replace("\\", ""), x, y, x + width, y + height))
 
     def place(x, y):
         for name, x0, y0, x1, y1 in blocks:
@@ -378,17 +379,15 @@ def main():
     parser.add_argument("--limits", required=True)
     parser.add_argument("--period-ns", type=float, default=0.941)
     parser.add_argument("--volts", type=float, default=0.7)
-    parser.add_argument("--size", action="append", default=[],
-                        help="MASTER=WIDTHxHEIGHT of a block, to name the nodes inside it")
+    parser.add_argument("--lef", action="append", default=[],
+                        help="LEF whose MACRO SIZE gives the outline of a block, to name the nodes inside it")
     args = parser.parse_args()
 
-    sizes = {}
-    for item in args.size:
-        master, dims = item.split("=")
-        width, height = (float(v) for v in dims.split("x"))
-        sizes[master] = (width, height)
-
     try:
+        try:
+            sizes = lef_sizes(args.lef)
+        except (OSError, IndexError, ValueError) as error:
+            raise HandoffError("cannot read the block sizes (%s)" % error)
         try:
             limits = tomllib.loads(read_text(args.limits))
             estimates = limits["power"]["macro_mw"]

@@ -1,14 +1,15 @@
 #!/usr/bin/env python3
 """Hot spots of a static IR analysis: the worst drop, where, and on which layer.
 
-usage: ir_hotspots.py IR_DIR DEF VOLTS [--nets VDD,VSS] [--top N] [--size MASTER=WIDTHxHEIGHT]...
+usage: ir_hotspots.py IR_DIR DEF VOLTS [--nets VDD,VSS] [--top N] [--lef LEF]...
 
 IR_DIR holds the sign-off run's NET.voltage.csv files (instance, terminal,
-layer, x, y, voltage). The placed blocks of DEF whose masters have a --size
-name each node by the partition instance or SRAM that it lies in, and any
-other node lies in the rows. For a power net the drop is VOLTS minus the
-node's voltage, and for a ground net the node's voltage. A file that is
-missing, empty or has a line that cannot be read fails the script.
+layer, x, y, voltage). The placed blocks of DEF, sized by the MACRO SIZE of
+their masters in the --lef files, name each node by the partition instance or
+SRAM that it lies in, and any other node lies in the rows. For a power net the
+drop is VOLTS minus the node's voltage, and for a ground net the node's
+voltage. A file that is missing, empty or has a line that cannot be read fails
+the script, and so does a block whose master no LEF sizes.
 """
 
 import argparse
@@ -29,6 +30,27 @@ def macro_boxes(def_path):
     return sizes
 
 
+def lef_sizes(paths):
+    """Width and height of every macro in the LEF files."""
+    sizes = {}
+    for path in paths:
+        found = 0
+        macro = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if words[:1] == ["MACRO"] and len(words) > 1:
+                    macro = words[1]
+                elif words[:1] == ["SIZE"] and macro is not None:
+                    sizes[macro] = (float(words[1]), float(words[3]))
+                    found += 1
+                elif words[:1] == ["END"] and words[1:] == [macro]:
+                    macro = None
+        if not found:
+            raise ValueError("%s sizes no macro" % path)
+    return sizes
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("ir_dir")
@@ -36,22 +58,24 @@ def main():
     parser.add_argument("volts", type=float)
     parser.add_argument("--nets", default="VDD,VSS")
     parser.add_argument("--top", type=int, default=5)
-    parser.add_argument("--size", action="append", default=[],
-                        help="MASTER=WIDTHxHEIGHT of a block, to name the nodes inside it")
+    parser.add_argument("--lef", action="append", default=[],
+                        help="LEF whose MACRO SIZE gives the outline of a block, to name the nodes inside it")
     args = parser.parse_args()
 
-    sizes = {}
-    for item in args.size:
-        master, dims = item.split("=")
-        width, height = (float(v) for v in dims.split("x"))
-        sizes[master] = (width, height)
+    try:
+        sizes = lef_sizes(args.lef)
+    except (OSError, IndexError, ValueError) as error:
+        print("ir-hotspots: cannot read the block sizes (%s)" % error)
+        return 1
     blocks = []
     for name, (master, x, y, orient) in macro_boxes(args.def_path).items():
-        if master in sizes:
-            width, height = sizes[master]
-            if orient in ("E", "W", "FE", "FW"):
-                width, height = height, width
-            blocks.append((name, x, y, x + width, y + height))
+        if master not in sizes:
+            print("ir-hotspots: no LEF gives the size of %s (%s)" % (master, name))
+            return 1
+        width, height = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        blocks.append((name, x, y, x + width, y + height))
 
     def place(x, y):
         for name, x0, y0, x1, y1 in blocks:
