@@ -36,11 +36,9 @@ foreach inst [$block getInsts] {
   set arrival $start
   set step 12.0
   set added 0
-  set buffer ""
   while {$target - $arrival > $step / 2 && $added < 4} {
     insert_buffer -load_pins $pin -buffer_cell $cell -location $location \
       -buffer_name ${name}_clock_balance -net_name ${name}_clock_balance
-    set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
     set later [partition_arrival $pin fast]
     set step [expr {$later - $arrival}]
     set arrival $later
