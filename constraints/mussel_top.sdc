@@ -106,6 +106,11 @@ if {$sdc_mode eq "shift"} {
   set_input_delay {*}$outside -min 0 [get_ports $core_scan_in]
   set_output_delay {*}$outside -max 100 [get_ports $core_scan_out]
   set_output_delay {*}$outside -min 0 [get_ports $core_scan_out]
+
+  # the hclk chain's ends keep the fabric clock's split of half its 2.5 ns
+  # cycle outside, as the AHB ports do. their pins are on the south edge and
+  # their flops in the register block under the north edge, and that crossing
+  # fits in the other half
   set_input_delay {*}$fabric -max 1250 [get_ports {scan_in[39]}]
   set_input_delay {*}$fabric -min 0 [get_ports {scan_in[39]}]
   set_output_delay {*}$fabric -max 1250 [get_ports {scan_out[39]}]
