@@ -20,6 +20,7 @@ help:
 	@echo "make handoff         GDS, LEF, Liberty by corner, netlist, SPEF and SDC by mode of both levels, with the activity, power and drop reports"
 	@echo "make view-check      the hand-off views held to the routed layouts and to sign-off"
 	@echo "make release         make signoff, then make handoff and make view-check"
+	@echo "make cell-counts     placed cells of each level and of the block by origin, held to sign-off's count"
 
 # a fresh checkout gives every file a new date, so a stage depends on the
 # stamp STAMPS/NAME.sha of the files in STAMP_FILES_NAME, which is rewritten
@@ -158,6 +159,7 @@ include tools/tools.mk
 include macros/macros.mk
 include flow/layout.mk
 include flow/handoff.mk
+include scripts/counts.mk
 include scripts/views.mk
 include scripts/checks.mk
 include tools/checks.mk
