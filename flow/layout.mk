@@ -42,7 +42,7 @@ $(2)/3_3_place_gp.odb: $(2)/2_floorplan.odb
 $(2)/3_place.odb: $(2)/3_3_place_gp.odb
 	$$(call layout_flow,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-STAMP_FILES_cts_$(1) = $(CLOCK_TREE_SCRIPTS) $(ROUTER_SETTINGS)
+STAMP_FILES_cts_$(1) = $(CLOCK_TREE_SCRIPTS_$(1)) $(ROUTER_SETTINGS)
 $(2)/4_cts.odb: $(2)/3_place.odb $(STAMPS)/cts_$(1).sha
 	$$(call layout_flow,$(1)) do-4_1_cts do-4_cts
 
@@ -74,8 +74,10 @@ $(LAYOUT_BUILD)/$(1)/final/6_final.%: $(2)/6_final.%
 	cp $$< $$@
 endef
 
-CLOCK_TREE_SCRIPTS := $(addprefix $(LAYOUT_HOME)/flow/scripts/,clock_tree_pre.tcl clock_tree_post.tcl top_clock_tree_post.tcl \
-  top_clock_views.tcl clock_tree_scan.tcl)
+CLOCK_TREE_SCRIPTS_mussel_core := $(addprefix $(LAYOUT_HOME)/flow/scripts/,clock_tree_pre.tcl clock_tree_post.tcl \
+  clock_tree_scan.tcl)
+CLOCK_TREE_SCRIPTS_mussel_top := $(CLOCK_TREE_SCRIPTS_mussel_core) $(addprefix $(LAYOUT_HOME)/flow/scripts/,top_clock_tree_pre.tcl \
+  top_clock_tree_post.tcl top_clock_views.tcl)
 ECO_SCRIPTS_mussel_top := $(addprefix $(LAYOUT_HOME)/flow/scripts/,eco_clock_balance.tcl top_clock_views.tcl)
 
 $(eval $(call layout_stages,mussel_core,$(CORE_RESULTS)))
@@ -176,3 +178,12 @@ top-cts: $(TOP_RESULTS)/4_cts.odb
 top-global-route: $(TOP_RESULTS)/5_1_grt.odb
 top-route: $(TOP_RESULTS)/5_route.odb
 top-final: $(LAYOUT_BUILD)/mussel_top/final/6_final.def $(LAYOUT_BUILD)/mussel_top/final/6_final.gds
+
+# the top's clock entry: the pin nets and the trunk as extracted, and the
+# arrival and slew at the entry and the root at each corner
+.PHONY: clock-entry
+clock-entry: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def
+	python3 $(LAYOUT_HOME)/scripts/clock_trunk.py --def $(TOP_RESULTS)/6_final.def --spef $(TOP_RESULTS)/6_final.spef \
+	  clk clk_trunk hclk
+	$(call layout_flow,mussel_top) run RUN_SCRIPT=$(LAYOUT_HOME)/scripts/clock_entry.tcl RUN_LOG_NAME_STEM=clock_entry \
+	  | grep '^clock-entry'

@@ -63,7 +63,18 @@ export SCAN_CHAINS = clk {32 33 34 35 36 37 38} hclk {39}
 
 # clock trees, then repair against the port budgets that the trees set
 export MUSSEL_SDC = $(SDC_FILE)
-export PRE_CTS_TCL = $(MUSSEL_HOME)/flow/scripts/clock_tree_pre.tcl
+export PRE_CTS_TCL = $(MUSSEL_HOME)/flow/scripts/top_clock_tree_pre.tcl
+export CLOCK_ENTRY_CELL = BUFx12f_ASAP7_75t_L
+export CLOCK_ROOT_CELL = BUFx12f_ASAP7_75t_L
+# The trunk runs 162 um down the channel on M7. At the least width it was
+# extracted at 13.5 ohm/um and 0.11 fF/um (RC 39 ps, 21.5 ps of wire delay at
+# SS), and at 0.16 um, the first wide width that M7 allows, at 3.6 ohm/um and
+# 0.19 fF/um (RC 18 ps, 10 ps). The next width, 0.288 um, gave the same RC for
+# 40% more load on the entry buffer. Two tracks of space keep its neighbours'
+# coupling off the clock.
+export CLOCK_TRUNK_LAYER = M7
+export CLOCK_TRUNK_WIDTH = 0.16
+export CLOCK_TRUNK_SPACING = 0.128
 export POST_CTS_TCL = $(MUSSEL_HOME)/flow/scripts/top_clock_tree_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # Hold is repaired after the tree on placement estimates and again in the

@@ -58,6 +58,12 @@ proc eco_round {round} {
       }
     }
   }
+  # nets that the clock balance joined by removing a buffer
+  if {[info exists ::clock_balance_nets]} {
+    foreach name $::clock_balance_nets {
+      dict set touched $name [$block findNet $name]
+    }
+  }
   foreach net [dict values $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {

@@ -1,7 +1,7 @@
 # partition clocks on the extracted wires
-# the tree's stage balances the partitions on placement estimates, which left
-# the routed partitions early at the fast corner and moved the mean arrival
-# that every port budget counts from, so they are balanced again here
+# the tree's stage balances the partitions on placement estimates, which leave
+# the routed partitions off the mean arrival that every port budget counts
+# from, early or late, so they are balanced again here
 
 source [file join [file dirname [info script]] top_clock_views.tcl]
 
@@ -15,11 +15,30 @@ proc balance_miss {pin fast_target slow_target} {
   expr {max(abs($fast_target - [partition_arrival $pin fast]), abs($slow_target - [partition_arrival $pin slow]))}
 }
 
+# the delay buffers ahead of a partition's clock pin, nearest the pin first
+proc delay_chain {pin name} {
+  set chain {}
+  set chain_pin $pin
+  while {1} {
+    set chain_driver [get_pins -quiet -of_objects [get_nets -of_objects $chain_pin] -filter "direction == output"]
+    if {$chain_driver eq ""} break
+    set chain_cell [get_cells -of_objects $chain_driver]
+    if {![string match "${name}_clock_*" [get_full_name $chain_cell]]} break
+    lappend chain $chain_cell
+    set chain_pin [get_pins -of_objects $chain_cell -filter "direction == input"]
+  }
+  return $chain
+}
+
+set ::clock_balance_nets {}
 set block [ord::get_db_block]
 set target [mean_clock_arrival clk fast]
 set slow_target [mean_clock_arrival clk slow]
-foreach inst [$block getInsts] {
+set partitions [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "mussel_core"} continue
+  set inst
+}]
+foreach inst $partitions {
   set name [$inst getName]
   set pin [get_pins $name/clk]
   set iterm [$inst findITerm clk]
@@ -33,7 +52,29 @@ foreach inst [$block getInsts] {
 
   set start [partition_arrival $pin fast]
   set slow_start [partition_arrival $pin slow]
-  set arrival $start
+
+  # a partition that the tree's stage left late loses delay buffers, one at a
+  # time from the pin, while that brings both corners nearer their targets
+  set removed 0
+  foreach chain_cell [delay_chain $pin $name] {
+    set input [get_pins -of_objects $chain_cell -filter "direction == input"]
+    set output [get_pins -of_objects $chain_cell -filter "direction == output"]
+    set fast_arrival [partition_arrival $pin fast]
+    set slow_arrival [partition_arrival $pin slow]
+    set fast_then [expr {$fast_arrival - [scene_arrival $output fast] + [scene_arrival $input fast]}]
+    set slow_then [expr {$slow_arrival - [scene_arrival $output slow] + [scene_arrival $input slow]}]
+    if {max(abs($target - $fast_then), abs($slow_target - $slow_then)) >= [balance_miss $pin $target $slow_target]} break
+    if {[llength [get_cells -quiet [get_full_name $chain_cell]]] != 1} {
+      utl::error FLW 948 "delay buffer [get_full_name $chain_cell] not found"
+    }
+    remove_buffers [get_full_name $chain_cell]
+    incr removed
+  }
+  if {$removed > 0} {
+    lappend ::clock_balance_nets [get_full_name [get_nets -of_objects $pin]]
+  }
+
+  set arrival [partition_arrival $pin fast]
   set step 12.0
   set added 0
   while {$target - $arrival > $step / 2 && $added < 4} {
@@ -48,16 +89,7 @@ foreach inst [$block getInsts] {
   # the delay buffers ahead of the pin are sized for both corners at once,
   # because buffers slow down by about 1.6 times from the fast corner to the
   # slow one and the partitions' trees by less
-  set chain {}
-  set chain_pin $pin
-  while {1} {
-    set chain_driver [get_pins -quiet -of_objects [get_nets -of_objects $chain_pin] -filter "direction == output"]
-    if {$chain_driver eq ""} break
-    set chain_cell [get_cells -of_objects $chain_driver]
-    if {![string match "${name}_clock_*" [get_full_name $chain_cell]]} break
-    lappend chain $chain_cell
-    set chain_pin [get_pins -of_objects $chain_cell -filter "direction == input"]
-  }
+  set chain [delay_chain $pin $name]
   set best_miss [balance_miss $pin $target $slow_target]
   for {set pass 0} {$pass < 2} {incr pass} {
     foreach chain_cell $chain {
@@ -74,6 +106,6 @@ foreach inst [$block getInsts] {
     }
   }
   set arrival [partition_arrival $pin fast]
-  utl::info FLW 946 [format "%s: registers at %.1f ps (fast) and %.1f ps (slow), %d buffers added, now %.1f and %.1f ps against %.1f and %.1f ps" \
-    $name $start $slow_start $added $arrival [partition_arrival $pin slow] $target $slow_target]
+  utl::info FLW 946 [format "%s: registers at %.1f ps (fast) and %.1f ps (slow), %d buffers removed and %d added, now %.1f and %.1f ps against %.1f and %.1f ps" \
+    $name $start $slow_start $removed $added $arrival [partition_arrival $pin slow] $target $slow_target]
 }

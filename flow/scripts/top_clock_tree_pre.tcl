@@ -1,0 +1,53 @@
+source [file join [file dirname [info script]] clock_tree_pre.tcl]
+source [file join [file dirname [info script]] top_geometry.tcl]
+
+# clock entry
+# the clk pin stands at the north end of the vertical channel, 157 um from the
+# centre crossing where the tree starts. one buffer at the pin drives the trunk
+# down the channel to the root of the tree at the crossing, so the chip's
+# driver sees a cell input and the trunk's resistance lies behind a driver of
+# the block's own choice
+set port [$block findBTerm clk]
+set pin_box [$port getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set row_height 0.27
+
+proc insert_clock_cell {block net cell_name location name} {
+  set cell [lindex [get_lib_cells */$cell_name] 0]
+  set inst [$block findInst [get_full_name [insert_buffer -net $net -buffer_cell $cell -location $location -buffer_name $name]]]
+  $inst rename $name
+  return $inst
+}
+
+set entry [insert_clock_cell $block clk $::env(CLOCK_ENTRY_CELL) [list $pin_x [expr {$core_top - $row_height}]] clk_entry]
+set trunk [[$entry findITerm Y] getNet]
+set root [insert_clock_cell $block [$trunk getName] $::env(CLOCK_ROOT_CELL) [list $crossing_x $crossing_y] clk_root]
+set trunk [[$entry findITerm Y] getNet]
+$trunk rename clk_trunk
+[[$root findITerm Y] getNet] rename clk_tree
+
+# the channel is the pass-through's fence from edge to edge, so the entry
+# joins that fence to stand at the pin
+foreach inst [list $entry $root] {
+  lassign [$inst getLocation] x y
+  set fence ""
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        set fence $region
+      }
+    }
+  }
+  if {$fence ne ""} {
+    [lindex [$fence getGroups] 0] addInst $inst
+  }
+  utl::info FLW 947 [format "%s (%s) at (%.3f, %.3f) um%s" [$inst getName] [[$inst getMaster] getName] \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {$fence eq "" ? "" : " in fence [$fence getName]"}]]
+}
+
+# trunk wire
+# the tree builder would buffer a wire this long, so the trunk is kept from it
+set_dont_touch [get_nets clk_trunk]
+create_ndr -name clock_trunk -width [list $::env(CLOCK_TRUNK_LAYER) $::env(CLOCK_TRUNK_WIDTH)] \
+  -spacing [list $::env(CLOCK_TRUNK_LAYER) $::env(CLOCK_TRUNK_SPACING)]
+assign_ndr -ndr clock_trunk -net clk_trunk
