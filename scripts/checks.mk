@@ -50,9 +50,10 @@ printf '%s\n' $(SCAN_DEFINES_$(1)) $(CHECKS)/scan/$(1)/cells.v $(SCAN_MODELS_$(1
   tb/scan/scan_tb.sv > $(CHECKS)/scan/$(1)/files.f
 endef
 
-# slow and fast corner views for the flat timing
+# corner views for the flat timing
 FLAT_LIBS_slow = $(wildcard $(addprefix $(KIT_LIB)/asap7sc7p5t_,$(addsuffix _SS_*,AO_LVT AO_SLVT INVBUF_LVT \
   INVBUF_SLVT OA_LVT OA_SLVT SEQ_LVT SEQ_SLVT SIMPLE_LVT SIMPLE_SLVT)))
+FLAT_LIBS_typical = $(subst _SS_,_TT_,$(FLAT_LIBS_slow))
 FLAT_LIBS_fast = $(subst _SS_,_FF_,$(FLAT_LIBS_slow))
 FLAT_MACRO_LIBS := build/macros/fakeram_256x128.lib build/macros/fakeram_256x64.lib macros/ram_1r1w_128x64.lib
 

@@ -55,12 +55,12 @@ proc slack_figure {command} {
   return $value
 }
 
-if {$corner eq "slow"} {
-  set side max
-  set check setup
-} else {
+if {$corner eq "fast"} {
   set side min
   set check hold
+} else {
+  set side max
+  set check setup
 }
 set wns [slack_figure [list report_worst_slack -$side]]
 set tns [slack_figure [list report_tns -$side]]
