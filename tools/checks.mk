@@ -42,6 +42,7 @@ FLAT_DIR ?= $(CHECKS)/flat_timing
 ifneq ($(FLAT_TOP_OUT),)
 FLAT_NETLISTS = $(FLAT_TOP_OUT)/layout/final.v $(FLAT_CORE_OUT)/layout/final.v
 FLAT_SPEF_slow = SS
+FLAT_SPEF_typical = TT
 FLAT_SPEF_fast = FF
 flat_spef = $(FLAT_$(1)_OUT)/parasitics/$(FLAT_SPEF_$(2)).spef
 FLAT_CLOCKS = propagated
@@ -63,8 +64,9 @@ endef
 
 .PHONY: flat-timing
 flat-timing: $$(FLAT_NETLISTS) $$(filter build/%,$$(FLAT_MACRO_LIBS))
-	@$(call flat_session,slow); slow=$$?; $(call flat_session,fast); fast=$$?; \
-	  if [ $$slow -eq 0 ] && [ $$fast -eq 0 ]; then echo "flat-timing: PASS"; else echo "flat-timing: FAIL"; exit 1; fi
+	@$(call flat_session,slow); slow=$$?; $(call flat_session,typical); typical=$$?; $(call flat_session,fast); fast=$$?; \
+	  if [ $$slow -eq 0 ] && [ $$typical -eq 0 ] && [ $$fast -eq 0 ]; then echo "flat-timing: PASS"; \
+	  else echo "flat-timing: FAIL"; exit 1; fi
 
 # hold buffers of each level by class, on the database of HOLD_STAGE
 HOLD_STAGE ?= 6_final
