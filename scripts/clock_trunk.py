@@ -13,8 +13,14 @@ def spef_nets(path, names):
     found = {}
     net = None
     section = None
+    scale = {'cap': None, 'res': None}
+    units = {'FF': 1.0, 'PF': 1000.0, 'NF': 1e6, 'OHM': 1.0, 'KOHM': 1000.0}
     with open(path) as spef:
         for line in spef:
+            if line.startswith('*C_UNIT') or line.startswith('*R_UNIT'):
+                _, value, unit = line.split()
+                scale['cap' if line.startswith('*C_UNIT') else 'res'] = float(value) * units[unit.upper()]
+                continue
             if line.startswith('*NAME_MAP'):
                 section = 'map'
                 continue
@@ -30,12 +36,16 @@ def spef_nets(path, names):
                 name = mapping.get(token, token)
                 net = name if name in names else None
                 if net:
-                    found[net] = {'cap': 0.0, 'res': 0.0}
+                    found[net] = {'cap': 0.0, 'res': 0.0, 'pins': 0}
                 section = None
                 continue
             if net is None:
                 continue
-            if line.startswith('*CAP'):
+            if line.startswith('*CONN'):
+                section = 'conn'
+            elif section == 'conn' and line.startswith(('*P ', '*I ')):
+                found[net]['pins'] += 1
+            elif line.startswith('*CAP'):
                 section = 'cap'
             elif line.startswith('*RES'):
                 section = 'res'
@@ -44,9 +54,11 @@ def spef_nets(path, names):
             elif section in ('cap', 'res'):
                 fields = line.split()
                 if section == 'cap' and len(fields) in (3, 4):
-                    found[net]['cap'] += float(fields[-1]) * 1000.0
+                    found[net]['cap'] += float(fields[-1]) * scale['cap']
                 elif section == 'res' and len(fields) == 4:
-                    found[net]['res'] += float(fields[-1])
+                    found[net]['res'] += float(fields[-1]) * scale['res']
+    if None in scale.values():
+        raise SystemExit(f'clock-trunk: {path} gives no *C_UNIT or *R_UNIT')
     return found
 
 
@@ -86,10 +98,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--def', dest='layout', required=True)
     parser.add_argument('--spef', required=True)
+    parser.add_argument('--rule', nargs=4, action='append', default=[],
+                        metavar=('NET', 'LAYER', 'SHARE', 'OHM_PER_UM'),
+                        help='fail unless SHARE of the net lies on LAYER at no more than OHM_PER_UM')
     parser.add_argument('nets', nargs='+')
     args = parser.parse_args()
 
-    names = set(args.nets)
+    names = set(args.nets) | {rule[0] for rule in args.rule}
     parasitics = spef_nets(args.spef, names)
     wires = def_wires(args.layout, names)
     status = 0
@@ -102,8 +117,26 @@ def main():
         cap = parasitics[name]['cap']
         res = parasitics[name]['res']
         layers = ' '.join(f'{layer} {value:.1f}' for layer, value in sorted(wires[name].items()))
-        print(f'{name}: {length:.1f} um ({layers}), {res:.0f} ohm, {cap:.2f} fF, '
-              f'{res / length:.2f} ohm/um, {cap / length:.3f} fF/um')
+        line = f'{name}: {length:.1f} um ({layers}), {res:.0f} ohm, {cap:.2f} fF'
+        # per length only where one wire joins two pins
+        if parasitics[name]['pins'] == 2:
+            line += f', {res / length:.2f} ohm/um, {cap / length:.3f} fF/um'
+        print(line)
+    for name, layer, share, limit in args.rule:
+        length = sum(wires[name].values())
+        if name not in parasitics or length == 0:
+            print(f'clock-trunk: FAIL, {name} has no wires or no parasitics', file=sys.stderr)
+            status = 1
+            continue
+        on_layer = wires[name][layer] / length
+        per_um = parasitics[name]['res'] / length
+        if on_layer < float(share) or per_um > float(limit) or parasitics[name]['pins'] != 2:
+            print(f'clock-trunk: FAIL, {name} has {on_layer:.0%} of its wire on {layer} at {per_um:.2f} ohm/um '
+                  f'and {parasitics[name]["pins"]} pins (rule: {float(share):.0%} at most {limit} ohm/um, 2 pins)',
+                  file=sys.stderr)
+            status = 1
+        else:
+            print(f'clock-trunk: {name} keeps its rule, {on_layer:.0%} on {layer} at {per_um:.2f} ohm/um')
     return status
 
 

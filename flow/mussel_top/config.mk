@@ -70,13 +70,14 @@ export CLOCK_ROOT_CELL = BUFx12f_ASAP7_75t_L
 # extracted at 13.5 ohm/um and 0.11 fF/um (RC 39 ps, 21.5 ps of wire delay at
 # SS), and at 0.16 um, the first wide width that M7 allows, at 3.6 ohm/um and
 # 0.19 fF/um (RC 18 ps, 10 ps). The next width, 0.288 um, gave the same RC for
-# 40% more load on the entry buffer. Two tracks of space keep its neighbours'
-# coupling off the clock.
+# 40% more load on the entry buffer. The spacing of two M7 pitches keeps its
+# neighbours' coupling off the clock.
 export CLOCK_TRUNK_LAYER = M7
 export CLOCK_TRUNK_WIDTH = 0.16
 export CLOCK_TRUNK_SPACING = 0.128
 export POST_CTS_TCL = $(MUSSEL_HOME)/flow/scripts/top_clock_tree_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+export MAX_WIRE_LENGTH = 100
 # Hold is repaired after the tree on placement estimates and again in the
 # ECO stage. On two routed builds of the top, 1% of the endpoints within
 # 30 ps of hold by the placement estimates lost more than 3.6 and 7.2 ps by
@@ -89,6 +90,10 @@ export HOLD_SLACK_MARGIN = 7
 export ECO_HOLD_MARGIN = 10
 # Sign-off read a pass-through input 6% slower than the flow's last repair.
 export SLEW_MARGIN = 10
+# At the far end of a 150 um pass-through wire sign-off read the slew 22%
+# slower than the ECO's timing on the same extraction (333 against 273 ps at
+# SS, row 23), so the ECO repairs slew with a wider margin.
+export ECO_SLEW_MARGIN = 25
 
 # routing
 export MIN_ROUTING_LAYER = M2

@@ -63,6 +63,7 @@ proc eco_round {round} {
     foreach name $::clock_balance_nets {
       dict set touched $name [$block findNet $name]
     }
+    unset ::clock_balance_nets
   }
   foreach net [dict values $touched] {
     set wire [$net getWire]
@@ -89,6 +90,9 @@ proc eco_round {round} {
 # assumed, so up to two more rounds repair on the new wires while hold ends
 # more than 1 ps short of the margin
 set ::env(ECO_HOLD_MARGIN) [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
+if {[info exists ::env(ECO_SLEW_MARGIN)]} {
+  set ::env(SLEW_MARGIN) $::env(ECO_SLEW_MARGIN)
+}
 for {set round 1} {$round <= 3} {incr round} {
   eco_round $round
   if {[worst_slack -min] >= $::env(ECO_HOLD_MARGIN) - 1.0 && [worst_slack -max] >= 0.0} break

@@ -67,7 +67,11 @@ foreach inst $partitions {
     if {[llength [get_cells -quiet [get_full_name $chain_cell]]] != 1} {
       utl::error FLW 948 "delay buffer [get_full_name $chain_cell] not found"
     }
-    remove_buffers [get_full_name $chain_cell]
+    set chain_name [get_full_name $chain_cell]
+    remove_buffers $chain_name
+    if {[llength [get_cells -quiet $chain_name]] != 0} {
+      utl::error FLW 949 "delay buffer $chain_name was not removed"
+    }
     incr removed
   }
   if {$removed > 0} {

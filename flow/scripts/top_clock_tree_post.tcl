@@ -41,4 +41,13 @@ foreach inst [$block getInsts] {
     $name $start $added $arrival $target]
 }
 
+# long wires
+# the pass-through's 257 bits run 150 um down the channel from the stages at
+# the crossing to the output registers at the south edge. left to the slew
+# repair of global routing, each got a strong buffer beside its driver, and
+# 134 such buffers at the crossing raised the drop there from 7.2 to 12.4 mV,
+# so long wires are cut into lengths with buffers along them
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) -slew_margin $::env(SLEW_MARGIN)
+estimate_parasitics -placement
+
 source [file join [file dirname [info script]] clock_tree_post.tcl]

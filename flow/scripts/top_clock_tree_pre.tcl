@@ -14,16 +14,16 @@ set row_height 0.27
 
 proc insert_clock_cell {block net cell_name location name} {
   set cell [lindex [get_lib_cells */$cell_name] 0]
-  set inst [$block findInst [get_full_name [insert_buffer -net $net -buffer_cell $cell -location $location -buffer_name $name]]]
+  set inst [$block findInst [get_full_name [insert_buffer -net $net -buffer_cell $cell -location $location \
+    -buffer_name $name -net_name ${name}_net]]]
   $inst rename $name
   return $inst
 }
 
 set entry [insert_clock_cell $block clk $::env(CLOCK_ENTRY_CELL) [list $pin_x [expr {$core_top - $row_height}]] clk_entry]
-set trunk [[$entry findITerm Y] getNet]
-set root [insert_clock_cell $block [$trunk getName] $::env(CLOCK_ROOT_CELL) [list $crossing_x $crossing_y] clk_root]
-set trunk [[$entry findITerm Y] getNet]
-$trunk rename clk_trunk
+set root [insert_clock_cell $block [[[$entry findITerm Y] getNet] getName] $::env(CLOCK_ROOT_CELL) \
+  [list $crossing_x $crossing_y] clk_root]
+[[$entry findITerm Y] getNet] rename clk_trunk
 [[$root findITerm Y] getNet] rename clk_tree
 
 # the channel is the pass-through's fence from edge to edge, so the entry
