@@ -76,7 +76,7 @@ endef
 
 CLOCK_TREE_SCRIPTS_mussel_core := $(addprefix $(LAYOUT_HOME)/flow/scripts/,clock_tree_pre.tcl clock_tree_post.tcl \
   clock_tree_scan.tcl)
-CLOCK_TREE_SCRIPTS_mussel_top := $(CLOCK_TREE_SCRIPTS_mussel_core) $(addprefix $(LAYOUT_HOME)/flow/scripts/,top_clock_tree_pre.tcl \
+CLOCK_TREE_SCRIPTS_mussel_top := $(CLOCK_TREE_SCRIPTS_mussel_core) $(addprefix $(LAYOUT_HOME)/flow/scripts/,top_clock_entry.tcl \
   top_clock_tree_post.tcl top_clock_views.tcl)
 ECO_SCRIPTS_mussel_top := $(addprefix $(LAYOUT_HOME)/flow/scripts/,eco_clock_balance.tcl top_clock_views.tcl)
 

@@ -3,6 +3,9 @@ source $::env(MUSSEL_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+source [file join [file dirname [info script]] top_clock_entry.tcl]
+estimate_parasitics -placement
+
 source [file join [file dirname [info script]] top_clock_views.tcl]
 
 # partition clocks at the slow corner

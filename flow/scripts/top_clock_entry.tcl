@@ -1,12 +1,15 @@
-source [file join [file dirname [info script]] clock_tree_pre.tcl]
-source [file join [file dirname [info script]] top_geometry.tcl]
-
 # clock entry
 # the clk pin stands at the north end of the vertical channel, 157 um from the
-# centre crossing where the tree starts. one buffer at the pin drives the trunk
-# down the channel to the root of the tree at the crossing, so the chip's
-# driver sees a cell input and the trunk's resistance lies behind a driver of
-# the block's own choice
+# centre crossing where the tree's root buffer stands. one buffer at the pin
+# drives the trunk down the channel to that root, so the chip's driver sees a
+# cell input and the trunk's resistance lies behind a driver of the block's own
+# choice. the tree builder, given a root cell at the crossing as its source,
+# spread the top's registers over 85 ps (43 ps from the pin), so the tree is
+# built from the pin and the entry goes in ahead of its root, which every
+# register shares
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_top [expr {[[$block getCoreArea] yMax] / double($dbu)}]
 set port [$block findBTerm clk]
 set pin_box [$port getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
@@ -21,10 +24,17 @@ proc insert_clock_cell {block net cell_name location name} {
 }
 
 set entry [insert_clock_cell $block clk $::env(CLOCK_ENTRY_CELL) [list $pin_x [expr {$core_top - $row_height}]] clk_entry]
-set root [insert_clock_cell $block [[[$entry findITerm Y] getNet] getName] $::env(CLOCK_ROOT_CELL) \
-  [list $crossing_x $crossing_y] clk_root]
-[[$entry findITerm Y] getNet] rename clk_trunk
-[[$root findITerm Y] getNet] rename clk_tree
+set trunk [[$entry findITerm Y] getNet]
+$trunk rename clk_trunk
+set roots [lmap iterm [$trunk getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  $iterm getInst
+}]
+if {[llength $roots] != 1} {
+  utl::error FLW 951 "the clk pin reaches [llength $roots] cells, not the one root buffer of the tree"
+}
+set root [lindex $roots 0]
+$root rename clk_root
 
 # the channel is the pass-through's fence from edge to edge, so the entry
 # joins that fence to stand at the pin
@@ -46,7 +56,7 @@ foreach inst [list $entry $root] {
 }
 
 # trunk wire
-# the tree builder would buffer a wire this long, so the trunk is kept from it
+# repair would buffer a wire this long, so the trunk is kept from it
 set_dont_touch [get_nets clk_trunk]
 create_ndr -name clock_trunk -width [list $::env(CLOCK_TRUNK_LAYER) $::env(CLOCK_TRUNK_WIDTH)] \
   -spacing [list $::env(CLOCK_TRUNK_LAYER) $::env(CLOCK_TRUNK_SPACING)]
