@@ -65,7 +65,7 @@ export SCAN_CHAINS = clk {32 33 34 35 36 37 38} hclk {39}
 export MUSSEL_SDC = $(SDC_FILE)
 export PRE_CTS_TCL = $(MUSSEL_HOME)/flow/scripts/clock_tree_pre.tcl
 export CLOCK_ENTRY_CELL = BUFx12f_ASAP7_75t_L
-# The trunk runs 162 um down the channel on M7. At the least width it was
+# The trunk runs about 160 um down the channel on M7. At the least width it was
 # extracted at 13.5 ohm/um and 0.11 fF/um (RC 39 ps, 21.5 ps of wire delay at
 # SS), and at 0.16 um, the first wide width that M7 allows, at 3.6 ohm/um and
 # 0.19 fF/um (RC 18 ps, 10 ps). The next width, 0.288 um, gave the same RC for
