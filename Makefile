@@ -19,7 +19,7 @@ help:
 	@echo "make signoff         both levels to GDS, their whole sign-off runs, the limit-4 drop runs and the own checks"
 	@echo "make handoff         GDS, LEF, Liberty by corner, netlist, SPEF and SDC by mode of both levels, with the activity, power and drop reports"
 	@echo "make view-check      the hand-off views held to the routed layouts and to sign-off"
-	@echo "make release         make signoff, then make handoff and make view-check"
+	@echo "make release         make signoff, cell-counts and clock-entry, then make handoff and make view-check"
 	@echo "make cell-counts     placed cells of each level and of the block by origin, held to sign-off's count"
 
 # a fresh checkout gives every file a new date, so a stage depends on the
@@ -148,10 +148,12 @@ signoff-hotspots:
 	  $(MAKE) --no-print-directory ir-hotspots IR_OUT=$(SIGNOFF_OUT)/$$run \
 	    IR_DEF=$(abspath build)/mussel_core/final/6_final.def || exit 1; done
 
-# the release: sign-off first, since the hand-off packages its reports
+# the release: sign-off first, since the cell counts and the hand-off read its
+# reports
 .PHONY: release
 release:
 	$(MAKE) --no-print-directory signoff
+	$(MAKE) --no-print-directory cell-counts clock-entry
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory view-check
 
