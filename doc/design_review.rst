@@ -7,8 +7,9 @@ taken in the plan or in :doc:`interface` (or the reason for none) and the run
 or check that covers it. Rows 1 to 12 come from the review of the plan and
 rows 13 to 17 from a second reading of it. The third group holds the review of
 the changes that those fixes made, the fourth the review of the power grid's
-change after the first sign-off of the top (``runs/`` 09), and the fifth the
-review of the clock tree and scan order change (``runs/`` 11).
+change after the first sign-off of the top (``runs/`` 09), the fifth the
+review of the clock tree and scan order change (``runs/`` 11), and the sixth
+the review of the top's clock entry (``runs/`` 14).
 
 In the last column, a name in code type such as ``mixed`` is a run of the
 top-level testbench, started as ``+test=mixed``. Sign-off checks are named as
@@ -285,4 +286,70 @@ floorplan check are the project's own scripts.
 | 45  | Low      | doc/plan.rst still said that the SRAMs hang on | The plan's clock section describes the   | this review              |
 |     |          | the register tree and that the partitions are  | change.                                  |                          |
 |     |          | balanced only at the slow corner.              |                                          |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| **Review of the clock entry change**                                                                                                  |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 46  | High     | With the root cell placed at the crossing      | The tree is built from the pin as in     | ``make                   |
+|     |          | before the tree is built, the tree builder     | release 1.0, and the entry goes in ahead | signoff-flat-routed``,   |
+|     |          | puts its first buffer in the west band, 143 um | of the tree's root within the tree       | runs/14                  |
+|     |          | away, and the top's registers spread over 85   | stage, before the partitions are         |                          |
+|     |          | ps (flat skew 85 ps at SS, flat hold +0.66     | balanced and timing is repaired. Flat    |                          |
+|     |          | ps), against 43 ps in release 1.0.             | skew is 40.6 ps at SS.                   |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 47  | High     | No sign-off or view check had been run on the  | The whole sign-off of the top, flat      | runs/14                  |
+|     |          | new entry, and the clock input buffers of      | timing and ``make view-check`` were run  |                          |
+|     |          | release 1.0's trial had cost 12 ps of setup.   | on the final layout, and runs/14 gives   |                          |
+|     |          |                                                | the figures before and after.            |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 48  | Medium   | With the root cell at the crossing, the ECO    | With the tree built from the pin the     | the ECO's log, runs/14   |
+|     |          | balance left the partitions' registers 8 to 13 | partitions lie within 3 ps of the mean   |                          |
+|     |          | ps late at SS against the top's mean, where    | at both corners. The ECO balance can now |                          |
+|     |          | release 1.0 held them within 2.4 ps, and       | also remove buffers, and it logs every   |                          |
+|     |          | nothing reported a large miss.                 | miss (FLW-0946).                         |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 49  | Medium   | The plan, the integration notes and the README | Rewritten from the figures of runs/14.   | this review              |
+|     |          | still describe the old entry, its 9 ps of      |                                          |                          |
+|     |          | extra uncertainty and the old insertion        |                                          |                          |
+|     |          | delays.                                        |                                          |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 50  | Medium   | Nothing holds the trunk to its rule, the       | ``make clock-entry`` fails unless 95% of | ``make clock-entry``     |
+|     |          | comment on its spacing was wrong, and the      | the trunk lies on M7 at no more than 4   |                          |
+|     |          | current in the trunk's vias is not checked.    | ohm/um (seen to fail on sign-off's       |                          |
+|     |          |                                                | extraction, which gives 13.6 ohm/um).    |                          |
+|     |          |                                                | The comment now says two M7 pitches. The |                          |
+|     |          |                                                | kit has no current limits and sign-off   |                          |
+|     |          |                                                | no signal current check, so the vias'    |                          |
+|     |          |                                                | current stays unchecked.                 |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 51  | Low      | The entry buffer sits beside the pass-through  | The drop of both workloads was measured  | sign-off ``ir``, runs/14 |
+|     |          | inputs, by the top's worst drop of release     | again, with the worst place of each rail |                          |
+|     |          | 1.0.                                           | before and after.                        |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 52  | Low      | The trunk is dont_touch in the database, which | The integration notes ask that           | doc/integration.rst      |
+|     |          | the hand-off netlist does not carry, so a      | ``clk_entry``, ``clk_trunk`` and         |                          |
+|     |          | chip-level repair could buffer it.             | ``clk_root`` be kept as they are.        |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 53  | Low      | The ECO balance kept its list of joined nets   | The list is cleared once used, and a     | the ECO's log            |
+|     |          | across rounds, and counted a removal that the  | buffer that is still there after removal |                          |
+|     |          | tool may have declined.                        | stops the ECO (FLW-0949).                |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 54  | Low      | The entry was inserted without naming its net. | The insertion names its net.             | the tree stage's log     |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 55  | Low      | The clock entry report passed a tool error on  | The recipe sets pipefail, a missing      | ``make clock-entry``     |
+|     |          | through a pipe, printed a stale arrival when a | arrival fails, units come from the SPEF  |                          |
+|     |          | match failed, and assumed the SPEF units.      | header, and length-based figures are     |                          |
+|     |          |                                                | given for two-pin nets only.             |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 56  | Medium   | Sign-off's extraction gives the trunk the      | Sign-off is pessimistic on the clock     | ``make clock-entry``,    |
+|     |          | resistance of a minimum-width wire (2,150      | path that every register shares. Its     | runs/14                  |
+|     |          | ohm), while the GDS draws it 0.16 um wide and  | figures and the views written from its   |                          |
+|     |          | the flow extracts 577 ohm.                     | extraction keep that, and ``make         |                          |
+|     |          |                                                | clock-entry`` reports the drawn trunk.   |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 57  | High     | The first build of the entry failed sign-off:  | The ECO repairs slew with a 25% margin,  | sign-off ``electrical``  |
+|     |          | two pass-through pins read 333 ps of slew at   | and wires longer than 100 um are cut     | and ``ir``, runs/14      |
+|     |          | SS (limit 320), and the drop at the crossing   | after the tree, which spreads the        |                          |
+|     |          | rose to 1.77% (limit 1.6%) from 134 strong     | repeaters along the channel.             |                          |
+|     |          | buffers that slew repair put beside the        |                                          |                          |
+|     |          | pass-through's drivers.                        |                                          |                          |
 +-----+----------+------------------------------------------------+------------------------------------------+--------------------------+

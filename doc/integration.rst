@@ -8,8 +8,10 @@ clocks (``clk`` and ``hclk``) and a scan mode. Its outline is 269.676 x
 behaviour at the ports and registers is specified in :doc:`interface`, and its
 floorplan and budgets are derived in :doc:`plan`.
 
-The figures below come from the sign-off of commit dcd388d from a clean
-checkout, recorded as run 12 in ``runs/``, unless another source is named.
+The figures below come from the sign-off of commit d6b7cba (release 1.1) from
+a clean checkout, recorded as run 15 in ``runs/``, unless another source is
+named. Figures of the partition alone equal those of run 12, since its layout
+is unchanged.
 Every power and drop figure, and every timing figure of a path to or from an
 SRAM, rests on the SRAM abstracts and is an estimate (see `SRAMs`_).
 
@@ -404,6 +406,14 @@ Clocks
      - 400 MHz (2.5 ns) in ``func``, asynchronous to ``clk``. 100 MHz in
        ``shift``.
 
+At the top, ``clk`` enters through ``clk_entry`` (``BUFx12f_ASAP7_75t_L``) in
+the top row beside the pin, which drives the trunk ``clk_trunk``, 158 um of M7
+at 0.16 um width, to the tree's root buffer ``clk_root`` at the centre crossing.
+The pin therefore loads the chip's driver with one cell input. The trunk is
+dont_touch in the layout database, which the netlist does not carry, so
+``clk_entry``, ``clk_trunk`` and ``clk_root`` must be kept as they are in any
+chip-level repair. ``hclk`` drives its tree's root over 6 um of wire.
+
 Each level has its own clock trees, and the chip's registers on port paths are
 balanced to the level's insertion delay. The table gives the mean clock arrival
 at the level's registers from its clock pin, as sign-off measures it on its own
@@ -417,7 +427,7 @@ from the flow's extraction and the top's from sign-off's.
 
    * - Level, clock
      - Corner
-     - Mean arrival (``runs/`` 12)
+     - Mean arrival (``runs/`` 15)
      - Liberty, minimum to maximum
    * - ``mussel_core``, ``clk``
      - SS
@@ -433,38 +443,39 @@ from the flow's extraction and the top's from sign-off's.
      - 145.3 to 168.1 ps
    * - ``mussel_top``, ``clk``
      - SS
-     - 429.1 ps
-     - 370.1 to 427.9 ps
+     - 426.4 ps
+     - 392.6 to 448.6 ps
    * - ``mussel_top``, ``clk``
      - TT
-     - 323.2 ps
-     - 273.6 to 333.8 ps
+     - 324.3 ps
+     - 289.8 to 350.5 ps
    * - ``mussel_top``, ``clk``
      - FF
-     - 262.8 ps
-     - 218.1 to 280.8 ps
+     - 265.5 ps
+     - 231.0 to 295.2 ps
    * - ``mussel_top``, ``hclk``
      - SS
-     - 137.6 ps
-     - 113.8 to 154.1 ps
+     - 137.0 ps
+     - 113.4 to 158.6 ps
    * - ``mussel_top``, ``hclk``
      - TT
-     - 100.1 ps
-     - 81.6 to 126.3 ps
+     - 99.5 ps
+     - 81.3 to 130.5 ps
    * - ``mussel_top``, ``hclk``
      - FF
      - 78.9 ps
-     - 63.3 to 109.5 ps
+     - 62.8 to 113.4 ps
 
 The Liberty views are ``build/mussel_core/views/mussel_core_*.lib`` and
 ``build/handoff/mussel_top/mussel_top_*.lib``.
 
-Timed flat across the hierarchy (``scripts/flat_timing.tcl``), all 19,799
-``clk`` registers of the block were clocked between 436.1 and 479.3 ps after
-``clk`` at the slow corner and between 249.0 and 304.8 ps at the fast corner.
-That is a skew of 43.2 and 55.8 ps against the 100 ps allowed across the
-hierarchy. The partitions' registers sit 2 to 3 ps later than the top's mean
-at the slow corner and about 2 ps earlier at the fast corner.
+Timed flat across the hierarchy (``scripts/flat_timing.tcl``, run 15), all
+19,799 ``clk`` registers of the block were clocked between 432.6 and 473.3 ps
+after ``clk`` at the slow corner, 317.0 and 367.5 ps at the typical corner and
+251.1 and 306.3 ps at the fast corner. That is a skew of 40.6, 50.5 and 55.2
+ps against the 100 ps allowed across the hierarchy. The ECO left the
+partitions' registers within 3 ps of the top's mean at both the slow and the
+fast corner.
 
 Resets
 ------
@@ -582,8 +593,8 @@ sign-off is given below.
      - +2,188.3, +2,734.5, +2,997.5 ps
      - +32.6, +17.9, +10.9 ps
    * - ``mussel_top``
-     - +3,580.5, +4,291.7, +4,642.5 ps
-     - +19.7, +13.4, +7.5 ps
+     - +3,393.7, +4,145.3, +4,532.7 ps
+     - +22.0, +12.0, +5.0 ps
 
 The shift through every chain of each routed level was simulated by
 ``make signoff`` and passed.
@@ -641,7 +652,7 @@ activity. Every figure is an estimate, because each SRAM counts its
 specification's full-rate power (4 mW for ``fakeram_256x128``, 3 mW for
 ``fakeram_256x64``, 2.5 mW for ``ram_1r1w_128x64``) whatever its access rate.
 
-.. list-table:: Power in mW (``runs/`` 12, estimates)
+.. list-table:: Power in mW (``runs/`` 15, estimates)
    :header-rows: 1
 
    * - Group
@@ -653,37 +664,37 @@ specification's full-rate power (4 mW for ``fakeram_256x128``, 3 mW for
      - 2.00
      - 1.85
      - 1.29
-     - 1.39
+     - 1.38
    * - Sequential
      - 4.22
      - 3.75
      - 3.97
-     - 4.64
+     - 4.62
    * - Combinational
      - 5.08
      - 4.87
-     - 7.19
-     - 8.64
+     - 7.10
+     - 8.52
    * - Macro
      - 13.34
      - 13.28
-     - 111.78
-     - 111.90
+     - 111.76
+     - 111.87
    * - Total
      - 24.65
      - 23.74
-     - 124.23
-     - 126.58
+     - 124.12
+     - 126.39
    * - Internal
      - 6.17
      - 5.61
-     - 4.95
-     - 5.71
+     - 4.87
+     - 5.63
    * - Switching
      - 5.44
      - 5.10
-     - 7.67
-     - 9.25
+     - 7.64
+     - 9.15
    * - Leakage
      - 0.037
      - 0.038
@@ -694,8 +705,8 @@ Clock, sequential, combinational and macro add up to the total. The macro
 group holds the level's SRAMs (13 mW at each level) and the switching of the
 nets they drive. At the top it also holds the four partitions, each counted at
 24.65 mW, the power of the partition's own ``workload`` run, in both of the
-top's runs. The top's own cells therefore take 12.46 mW at a limit of 8 and
-14.68 mW at a limit of 4. Internal, switching and leakage split the power of
+top's runs. The top's own cells therefore take 12.36 mW at a limit of 8 and
+14.52 mW at a limit of 4. Internal, switching and leakage split the power of
 the level's own cells and of the nets that its SRAMs drive (0.34 and 0.28 mW in
 the partition, 0.19 and 0.31 mW at the top).
 
@@ -708,7 +719,7 @@ the top at the power itself. The two levels' drops add. Sign-off measures each
 level at the typical corner's 0.7 V, and the higher of the two workloads is
 held to the limit.
 
-.. list-table:: Static drop (``runs/`` 12, estimates)
+.. list-table:: Static drop (``runs/`` 15, estimates)
    :header-rows: 1
 
    * - Run
@@ -717,18 +728,18 @@ held to the limit.
      - Top (VDD / VSS)
      - Both at 1.25 times the power
    * - ``workload``
-     - 24.65 mW a partition, 124.23 mW in all
+     - 24.65 mW a partition, 124.12 mW in all
      - 0.254% / 0.283%
-     - 1.031% / 1.237%
-     - 1.61% / 1.90%
+     - 1.269% / 1.181%
+     - 1.90% / 1.83%
    * - ``workload4``
-     - 23.74 mW a partition, 126.58 mW in all
+     - 23.74 mW a partition, 126.39 mW in all
      - 0.247% / 0.327%
-     - 1.092% / 1.242%
-     - 1.67% / 1.96%
+     - 1.271% / 1.187%
+     - 1.90% / 1.89%
 
 The worst place of each rail, from ``make ir-hotspots`` on the sign-off
-outputs of ``runs/`` 12, is an M1 rail under a cell, because the analysis
+outputs of ``runs/`` 15, is an M1 rail under a cell, because the analysis
 reports the rails at the cells' supply pins. Partition coordinates are in its
 own frame.
 
@@ -757,21 +768,21 @@ own frame.
      - (31.2, 0.8) um, the pin edge
    * - Top, ``workload``
      - VDD
-     - 7.22 mV
-     - (131.7, 167.4) um, the centre crossing
+     - 8.88 mV
+     - (120.0, 317.5) um, north edge at the mouth of the vertical channel,
+       beside the pass-through's input buffers and 7 um west of ``clk_entry``
    * - Top, ``workload``
      - VSS
-     - 8.66 mV
-     - (133.9, 2.4) um, south edge at the mouth of the vertical channel
+     - 8.27 mV
+     - (134.2, 1.4) um, south edge at the mouth of the vertical channel
    * - Top, ``workload4``
      - VDD
-     - 7.65 mV
-     - (251.5, 84.8) um, east band beside
-       ``u_fallback_buffer.u_decisions.u_ram``
+     - 8.89 mV
+     - (120.0, 317.5) um, as above
    * - Top, ``workload4``
      - VSS
-     - 8.70 mV
-     - (133.9, 2.4) um, as above
+     - 8.31 mV
+     - (134.2, 1.4) um, as above
 
 The top's worst drops are in its own rows, not at the partitions. In the top's
 analysis the node of each partition sees 1.09 to 1.29 mV on VDD and 1.43 to
@@ -967,10 +978,11 @@ GDS (layer, place and label), the LEF outline with the GDS, and the LEF
 obstructions with every other GDS shape, and it confirms that the partition's
 hand-off views are the files that the top's sign-off reads.
 
-In the clean-checkout run of release 1.0 (run 13 in ``runs/``), the geometry
-and identity parts passed at both levels. The partition's views agree with
-sign-off. The top's views lie up to 8.4 ps from sign-off at the slow corner,
-so ``make view-check`` fails there.
+In the clean-checkout run of release 1.1 (run 15 in ``runs/``), every part
+passed at both levels. The top's ``clk`` pin now loads its driver with the
+entry buffer's input alone (2.3 fF at SS), and the trunk's resistance lies
+inside the model's arcs, so the top's views agree with sign-off as the
+partition's do. No extra uncertainty is needed on the top's ports.
 
 .. list-table:: Largest difference of a port group's worst slack, model minus sign-off (ps)
    :header-rows: 1
@@ -984,24 +996,13 @@ so ``make view-check`` fails there.
      - 3.5
      - 3.0
    * - ``mussel_top``
-     - 8.4
-     - 6.4
-     - 4.8
+     - 1.7
+     - 2.3
+     - 4.6
 
-Single ports of the partition lie up to 11.6 ps apart (``cfg_seed[0]`` at
-SS), but none of them sets its group's worst slack.
-
-At the top, every ``clk`` port group is off by 5 to 8.4 ps at the slow
-corner, in the direction of a model clock that arrives about 7 ps late.
-Setup is optimistic on inputs (``ch_``, ``pt_in_``, ``fb_ready``,
-``dec_ready``) and pessimistic on outputs, and hold the other way round. The
-``hclk`` ports (``ahb_``) agree within 1.1 ps. The cause is the ``clk`` pin's
-root wire, 156 um of M7 with about 2 kOhm, which a Liberty pin can only give as
-its 21.6 fF of capacitance. A driver of the pin is timed into that lumped
-capacitance, while sign-off times ``BUFx4_ASAP7_75t_L`` into the resistive
-wire. Until this is resolved, the chip should time the top's ports with 9 ps
-of extra setup and hold uncertainty at SS, 7 ps at TT and 5 ps at FF, or time
-the top from its netlist, SPEF and SDC.
+Single ports lie up to 11.6 ps apart in the partition (``cfg_seed[0]`` at SS)
+and 8.2 ps at the top (``ch_data[78]`` at SS), but none of them sets its
+group's worst slack.
 
 ``rst_n`` is bounded by ``set_max_delay -ignore_clock_latency`` in the
 constraints, which no Liberty arc can carry. The chip must apply the same

@@ -452,11 +452,28 @@ Clocks, resets, modes and test
        Asynchronous to ``clk``.
 
 The uncertainty is 28 ps for setup and 8 ps for hold, and the skew of ``clk``
-is at most 100 ps across the hierarchy. ``clk`` enters on the north edge and
-runs down the vertical channel to the centre crossing, where the clock pins of
-the four partitions meet. The partitions are thus clocked from one point of the
-trunk, and the top's tree is balanced to their insertion delay as their timing
-views give it. ``hclk`` serves only the register block.
+is at most 100 ps across the hierarchy. ``clk`` enters on the north edge, at
+the north end of the vertical channel. A buffer beside the pin (``clk_entry``,
+BUFx12f) drives the trunk, 158 um of M7 down the channel, to the root buffer of
+the tree (``clk_root``) at the centre crossing, where the clock pins of the four
+partitions meet. The chip's driver thus sees one cell input, and the trunk's
+resistance lies behind a driver that the block chooses, so the timing views
+can state it. The trunk is 0.16 um wide, the first wide width that M7 allows,
+with 0.128 um of space to its neighbours. Extracted by the flow, it has 3.6
+ohm/um and 0.19 fF/um, against 13.5 ohm/um and 0.11 fF/um at the least width,
+which halves its wire delay to 10 ps. The next width, 0.288 um, gave the same
+RC with 40% more load on the entry buffer. The trunk is dont_touch, so that no
+repair buffers it.
+
+The tree is built from the pin, and the entry buffer goes in at the pin in the
+same stage, before the partitions are balanced and timing is repaired. Every
+register shares the entry, so the tree's balance does not change. Built from a
+root cell placed at the crossing instead, the tree builder spread the top's
+registers over 85 ps (43 ps from the pin), which took flat hold to +0.66 ps.
+The partitions are clocked from one point, and the top's tree is balanced to
+their insertion delay as their timing views give it. ``hclk`` serves only the
+register block, and its pin wire is 6 um long (184 ohm, 0.7 fF), so it needs
+no entry buffer.
 
 The partition's tree starts at its clock pin at the east end of the pin edge.
 The tree builder is bounded to 30 ps of skew, because unbounded it spends skew
@@ -477,15 +494,21 @@ of its own leaf. A link within one leaf has no skew and needs no hold buffer.
 At the top the builder takes a larger insertion delay for the partitions than
 their routed views give. A script therefore adds buffers ahead of each
 partition's clock pin until the partitions' registers arrive with the mean of
-the top's own at the slow corner. That is judged on placement estimates, and
-the routed partitions came out 17 ps early at the fast corner. This moved flat
-timing's mean arrival, the reference of every port budget, 14 ps ahead of the
-top's own. The ECO stage therefore measures again on the extracted wires and
-adds buffers until the partitions' registers lie within half a buffer of the
-top's mean at the fast corner. It then sizes every buffer ahead of each
-partition's clock pin for the smaller of the larger miss at either corner,
-because buffers slow down more than the partitions' trees from the fast
-corner to the slow one.
+the top's own at the slow corner. That is judged on placement estimates, so the
+routed partitions can come out early or late. Left so, flat timing's mean
+arrival, the reference of every port budget, moves away from the top's own. The
+ECO stage therefore measures again on the extracted wires. It removes buffers
+ahead of a partition that is late, one at a time from the pin while that brings
+both corners nearer, adds buffers to one that is early, and then sizes every
+buffer ahead of each partition's clock pin for the smaller of the larger miss at
+either corner, because buffers slow down more than the partitions' trees from
+the fast corner to the slow one.
+
+After the tree, wires longer than 100 um are cut by buffers along them. The
+pass-through's 257 bits run 150 um from the stages at the crossing to the output
+registers at the south edge. In one build, left to the slew repair of global
+routing, each got a strong buffer beside its driver, and 134 of them at the
+crossing raised the drop there to 12.4 mV (1.77%, above the limit of 1.6%).
 
 The top is laid out with the routed partition's LEF and one Liberty view per
 corner, each written from the routed database and its parasitics in a session
@@ -502,6 +525,11 @@ because its estimates put the clock 13 ps (partition) and 21 to 32 ps (top)
 later than sign-off's extraction. The margins before routing come from runs/11,
 where 1% of the endpoints within 30 ps of hold by the placement estimates lost
 more than 4.3 ps (partition) and 3.6 to 7.2 ps (top) by sign-off's extraction.
+
+Slew is repaired with 10% of each limit in hand, and in the top's ECO with 25%.
+At the far end of a 150 um pass-through wire driven by a BUFx2, sign-off read
+333 ps at SS where the ECO's timing read 273 ps on the same extraction, against
+a limit of 320 ps.
 
 The behaviour of each reset is specified in the Resets section of
 :doc:`interface`. ``rst_n`` is asserted asynchronously and released by four
@@ -722,8 +750,9 @@ drops to their pins on M5 and M7. The channel then carries about 320 wires, 73%
 of its tracks.
 
 The vertical channel carries the pass-through's 257 wires on M5 and M7, and in
-its south half also the 65 scan wires of the cores and the clock trunk, about
-325 of its 437 tracks. M7 over the partitions takes any overflow.
+its south half also the 65 scan wires of the cores, about 322 of its 437
+tracks. In its north half the clock trunk takes seven M7 tracks with its width
+and spacing. M7 over the partitions takes any overflow.
 
 .. list-table::
    :header-rows: 1

@@ -1,5 +1,75 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 of Mussel-LDPC is commit d6b7cba. It holds release 1.0's RTL
+(frozen since commit 28cfa8d) and its partition layout, whose final DEF is
+byte for byte that of release 1.0. The top's layout changes in its clock entry
+and in the repair of long wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Effect (``runs/`` 14 and 15)
+   * - A ``BUFx12f_ASAP7_75t_L`` at the top's ``clk`` pin drives the trunk,
+       158 um of M7 at 0.16 um width, to the tree's root at the centre
+       crossing. The tree is built from the pin and the entry goes in at the
+       pin within the tree stage.
+     - The ``clk`` pin's capacitance in the top's views falls from 21.6 fF to
+       2.3 fF at SS, and the top's views lie within 1.7, 2.3 and 4.6 ps of
+       sign-off at SS, TT and FF (8.4, 6.4 and 4.8 ps in release 1.0).
+       ``make view-check`` passes. Flat skew 40.6 ps at SS (43.2 ps).
+   * - The trunk's width and space are chosen from its extracted resistance and
+       capacitance (``flow/mussel_top/config.mk``).
+     - 577 ohm and 31 fF by the flow's extraction, against 2.2 kOhm and 18 fF
+       at the least width; 10 ps of wire delay at SS instead of 21.5 ps.
+   * - The ECO balance of the partitions' clock pins also removes buffers.
+     - The partitions' registers lie within 3 ps of the top's mean at both
+       corners.
+   * - Wires longer than 100 um are cut after the tree, and the top's ECO
+       repairs slew with a 25% margin.
+     - No cluster of slew buffers at the crossing; no slew above its limit.
+   * - Partitions, SRAMs and scan bits are found by query in the layout
+       scripts, and the hot-spot report reads block sizes from the LEF views.
+     - The layouts are unchanged (final DEFs compared with release 1.0's).
+   * - The ``hclk`` scan chain's ends have a written reason for their budget.
+     - Unchanged budget of 1,250 ps.
+   * - ``make cell-counts`` counts the placed cells of each level and of the
+       block by origin, and ``make clock-entry`` reports the trunk; both run in
+       ``make release``. Flat timing also runs at TT.
+     - README, table of targets.
+
+``make release`` ran from a clean checkout of d6b7cba (``runs/`` 15) and
+passed every step. Under the release bars sign-off gave SIGNOFF PASS for
+``mussel_core`` (29 checks) and ``mussel_top`` (30 checks) with nothing open,
+every own check passed, ``make view-check`` passed at both levels and every
+corner, and ``make cell-counts`` agreed with sign-off's cell counts. No miss is
+listed. The figures are in the README's table of targets.
+
+Release 1.1 gives away some slack for the entry. The top's setup falls from
++76.0 to +65.3 ps and flat setup from +72.9 to +62.7 ps, on the same path from
+``fb_ready`` into the fallback buffer, whose repair after the tree came out
+differently. Hold falls from +7.5 to +5.0 ps at the top and from +4.4 to +3.6
+ps flat. The top's worst VDD drop moves from the crossing to the north edge,
+1.269% against 1.031%, while VSS falls from 1.237% to 1.181%.
+
+Limits of the results of release 1.1:
+
+* Sign-off's extraction gives the clock trunk the resistance of a
+  minimum-width wire (2,150 ohm), while the GDS draws it 0.16 um wide (577 ohm
+  by the flow's extraction). Sign-off's figures, and the top's views written
+  from its extraction, keep that pessimism on the path that every ``clk``
+  register shares. ``make clock-entry`` reports the drawn trunk.
+* The current in the trunk and its vias is not checked: the kit gives no
+  current limits and sign-off checks none on signal nets.
+* The limits of release 1.0 below still hold, except those on the layout
+  scripts' queries and the ``hclk`` scan budget, which release 1.1 resolves.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of Mussel-LDPC is commit 7b611d4. It is the decoder block
 ``mussel_top`` with its four ``mussel_core`` partitions, signed off at both
@@ -7,7 +77,7 @@ levels at 1.0625 GHz, with the views and reports that chip integration needs.
 The RTL has been frozen since commit 28cfa8d.
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +104,7 @@ Contents
      - ``build/handoff/`` (not in git)
 
 Sign-off
---------
+~~~~~~~~
 
 ``make release`` ran from a clean checkout of 7b611d4 (``runs/`` 13). It
 rebuilt both levels to GDS, byte for byte the layouts of run 12. Under the
@@ -46,7 +116,7 @@ failed on the top's timing views, the one listed miss below. The figures are
 in the README's table of targets.
 
 Listed misses
--------------
+~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -65,7 +135,7 @@ Listed misses
        ``doc/integration.rst``, Views and sign-off agreement.
 
 Limits of the results
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 * Every power and drop figure, and every timing figure of a path to or from
   an SRAM, is an estimate. The SRAMs are abstracts with typical-only Liberty

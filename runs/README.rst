@@ -240,6 +240,56 @@ figure that rests on the SRAM abstracts (typical view only) is an estimate.
      - 0
      - 1,644 and 2,300 hold buffers
      - `Release 1.0 <13_release.rst>`_
+   * - 23
+     - ``mussel_top``
+     - routed, a clock entry buffer and a root buffer placed before the tree, 0.16 um M7 trunk, sign-off failed ``electrical`` and ``ir``, withdrawn
+     - +79.1 (flow)
+     - 0
+     - +6.7 (flow)
+     - 0 over real capacity
+     - 0
+     - –
+     - `The top's clock entry <14_clock_entry.rst>`_
+   * - 24
+     - ``mussel_top``
+     - routed, trunk at 0.032, 0.16 and 0.288 um of M7, separate builds
+     - 2,193, 582 and 403 ohm of trunk
+     - –
+     - –
+     - –
+     - –
+     - –
+     - `The top's clock entry <14_clock_entry.rst>`_
+   * - 25
+     - ``mussel_top``
+     - routed, row 23 with wires cut at 100 um and a 25% slew margin in the ECO, flat skew 85 ps, withdrawn
+     - +40.7 flat
+     - 0
+     - +0.66 flat
+     - 0 over real capacity
+     - 0
+     - –
+     - `The top's clock entry <14_clock_entry.rst>`_
+   * - 26
+     - ``mussel_top``
+     - routed, tree built from the pin and the entry inserted in the tree stage, wires cut at 100 um
+     - +65.3 (sign-off), +62.7 flat
+     - 0
+     - +5.0 (FF), +3.6 flat
+     - 0 over real capacity
+     - 0
+     - 2,345 hold buffers
+     - `The top's clock entry <14_clock_entry.rst>`_
+   * - 27
+     - both
+     - routed, ``make release`` from a clean checkout of d6b7cba, SIGNOFF PASS under the release bars, ``make view-check`` passed
+     - +185.7 and +65.3 (sign-off), +62.7 flat
+     - 0
+     - +10.9 and +5.0 (FF), +3.6 flat
+     - 0 over real capacity
+     - 0
+     - 1,644 and 2,345 hold buffers
+     - `Release 1.1 <15_release_1_1.rst>`_
 
 Overflow and DRC are not measured before routing. Hold is repaired after the
 clock tree and again in the ECO stage. DRC is the router's count after the ECO
