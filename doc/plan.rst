@@ -767,6 +767,120 @@ and spacing. M7 over the partitions takes any overflow.
      - M1 to M7
      - M8 and M9, with rails and straps below them for the top's own rows
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells in their base layers, so that a late logic fix
+can go in by a change of metal and via masks alone. The spares come in groups
+on one row: 15 cells in the partition, 5.83 um long and 1.57 um\ :sup:`2` of
+cell area, and the same less the flop at the top, 14 cells and 4.48 um. Every
+input of a group is tied to its own ``TIELOx1``, every output is left open and
+the flop's clock is tied low as well. The group's ``TIEHIx1`` drives nothing
+and is there for a fix that needs a constant one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a group
+     - Use
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - tie-offs
+   * - ``INVx2``
+     - 2
+     - inversion, an x2 leg
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - any logic function
+   * - ``AND2x2``, ``OR2x2``
+     - 1 each
+     - gating a flop's input, an x2 leg
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - and-or terms in one stage
+   * - ``XOR2x1``
+     - 1
+     - parity and compare
+   * - ``BUFx2``
+     - 1
+     - a delay for hold, an x2 leg
+   * - ``SDFHx1``
+     - 1, partition only
+     - one more register bit
+
+The group pitch follows from the longest wire that a fix may add. A fix may
+take 100 ps of a path at SS, about half the partition's worst setup slack.
+Reaching a spare at distance *D* (Manhattan) and coming back adds up to 2\ *D*
+of wire: the outbound leg on the existing driver, taken as x1, and the return
+leg on the spare. At SS the weakest spare output, ``NAND2x1``, costs 0.94 ps
+per um of wire (``NOR2x1`` 0.87, ``AOI21x1`` 0.91, ``OAI21x1`` 0.90,
+``XOR2x1`` 0.75, the x2 cells 0.46 to 0.55), a spare's own delay is at most 35
+ps (``XOR2x1``), and the wire's own RC adds 2.8e-3 ps per
+um\ :sup:`2` on each leg (the platform's average signal layer, 32 ohm and
+0.173 fF per um). Then 2 x 0.94 *D* + 2 x 0.0028 *D*\ :sup:`2` + 35 = 100 ps
+gives *D* = 31 um, and both levels use *D* = 30 um. A fix on a path with less
+slack, such as the top's tightest at 65 ps, needs a nearer group or an x2
+return leg. Every spare is LVT, like the flops, and the figures are from the
+LVT SS Liberty.
+
+The groups are placed after the power grid and before global placement. Rows
+and their free sites are read from the database. Rows stop at the macro halos,
+so every row point can be served. The groups are placed farthest first: the
+first goes to the row point nearest the centre of all row points, and each new
+group to the row point that lies farthest from every group so far, until
+every row point (every 1 um along every row) is within *D* of a group's
+centre. Each group lies on the free sites nearest its point, in the row's
+orientation, clear of taps. The cells are FIRM, and the cells and their tie
+nets are dont_touch, so repair and resizing leave them alone and the placer
+flows around them. A group that falls inside a unit's fence joins that fence.
+Spare flops stay out of the scan chains. Cell names begin with ``spare_``,
+followed by the group number and the cell's place in the group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - *D*
+     - Groups
+     - Spare cells
+     - Share of placed cells (release 1.1)
+     - Spare area
+   * - ``mussel_core``
+     - 30 um
+     - 17
+     - 255
+     - 0.91% of 27,940
+     - 27 um\ :sup:`2`
+   * - ``mussel_top``
+     - 30 um
+     - 48
+     - 672
+     - 4.4% of 15,179
+     - 58 um\ :sup:`2`
+
+In the partition the rows form an area, and 17 groups bring every row point
+within 30 um. The top's rows are strips 10 to 15 um wide (the west and east
+bands, the channels and the north and south edges), where a group serves
+only 2\ *D* of strip length, so the top needs 48. That is over four times the
+usual 1% of cells, for 58 um\ :sup:`2`, 0.3% of the top's row area. Even 25
+groups bring every row point only within 50 um, where a fix costs about 145
+ps. The whole block carries 4 x 255 + 672 = 1,692 spares, 1.3% of its cells.
+
+The top's groups have no flop. With a spare flop in each group, the tree
+builder built the top's clock tree with 552 buffers instead of about 300, over
+a hundred of them in the east band beside the SRAMs, and detailed routing
+failed there with some 4,000 markers (runs/16). A fix at the top that needs
+one more register bit is therefore a base-layer change. No group stands within 12 um of the partitions' clock pins, whose crossing holds
+the tree's root and the partitions' clock buffers: a group there moved the
+root 150 um north.
+
+In the partition the spares add 27 um\ :sup:`2`, 0.17 points of utilization
+on release 1.1's 49.4%, within the floorplan's 48% and 2 points. The floorplan
+check holds the number of groups (``SPARE_GROUPS``), the count of each type in
+every group, their tie-offs, and the largest distance from any row point to
+its nearest group, on the placed and on the routed layout.
+
 Power grid and IR drop
 ----------------------
 
@@ -983,3 +1097,93 @@ use, which leaves 941 - 240 - 28 = 673 ps for the wire to its register and that
 register's setup. The address, data and enables come straight from registers.
 The views also ask 50 ps of hold at every corner, which the short paths into
 the macros meet at the fast corner with hold buffers.
+
+Metal-only changes
+------------------
+
+A fix after tape-out of the base layers is made on the routed top database.
+The RTL change and the testbench change stand as patches in ``eco/``, and the
+build applies them to a copy of ``rtl/`` and ``tb/``. The patched RTL is
+synthesized again, and sign-off proves the changed layout equivalent to that
+netlist and to the patched RTL. The layout change is a scripted stage: it finds
+its nets by query, connects spare cells, removes the wires of the nets whose
+pins changed and routes only those nets. It adds, moves, resizes and removes no
+cell, and no other net's wiring changes.
+
+Writes to read-only registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 answers a write to ``STATUS``, ``FRAME_COUNT``, ``FAIL_COUNT``,
+``FRAMING_COUNT`` or ``ITER_COUNT`` (offsets 0x14 to 0x24) with the two-cycle
+ERROR response, and the write has no effect. The base layers, like release
+1.1, ignore such a write and give OKAY. In the RTL only the address phase
+changes: a write to register index 5 to 9 is no longer a supported transfer.
+For indices up to 9 that is ``haddr[5] | haddr[4] & (haddr[3] | haddr[2])``.
+
+In the netlist the change lands on three flops of the register block, whose D
+inputs are gated by one new term *e*, a write to a read-only register taken
+while ``hresetn`` is high:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flop
+     - New D input
+   * - ``write_pending``
+     - old D and not *e*
+   * - ``hreadyout``
+     - old D and not *e*
+   * - ``hresp``
+     - old D or *e*
+
+*e* = ``hresetn & hsel & hready & htrans[1] & hwrite`` and the read-only
+address, built from spares as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Spare
+     - Inputs
+   * - read-only address, inverted in part
+     - ``OAI21x1``
+     - ``haddr[2]``, ``haddr[3]``; ``haddr[4]``
+   * - ``haddr[5]`` inverted
+     - ``INVx2``
+     - ``haddr[5]``
+   * - read-only address
+     - ``NAND2x1``
+     - the two above
+   * - three pairs of the transfer term, inverted
+     - 3 x ``NAND2x1``
+     - ``hresetn``, ``hsel``; ``hready``, ``htrans[1]``; ``hwrite``, read-only address
+   * - first two pairs, inverted
+     - ``OR2x2``
+     - the first two pairs
+   * - *e*
+     - ``NOR2x1``
+     - the pair sum and the third pair
+   * - not *e*
+     - ``INVx2``
+     - *e*
+   * - new D inputs
+     - 2 x ``AND2x2``, ``OR2x2``
+     - old D and not *e*, old D or *e*
+
+That is 12 spares from the two groups nearest the three flops. Each port
+signal is taken where the register block's logic reads it, past the port's
+input buffer and any hold buffers in line with it, so the new paths start
+with the hold delay of the old ones. The new gates stand between the flops'
+own hold buffers and their D pins. The rerouted nets are the nine port
+signals, the three old D nets, the three new D nets, the nine nets between
+spares and the tie nets of the two groups, 26 in all. On the base layout
+every one of the tapped nets and old D nets runs on M2 to M4. The ECO routes
+on M2 to M4 while every other net is held as it is, so its masks are M1 to M4
+and V1 to V3 (M1 for the via enclosures on the pins), and every other layer
+keeps its shapes. No antenna repair and no refill follows: the fill cells are
+placed cells and stay. The new logic is on ``hclk``, whose AHB inputs have
+1.25 ns of the 2.5 ns period, and the base layout has 770 to 860 ps of setup
+slack at the three D pins at SS and 18 to 28 ps of hold at FF; the run record
+gives both before and after. The D input of the scan flop is the true next
+state, so the gating has the polarity given above, and sign-off's
+equivalence checks prove the result.

@@ -14,7 +14,8 @@ layout_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 CORE_RESULTS := $(LAYOUT_BUILD)/mussel_core/results/asap7/mussel_core/base
 TOP_RESULTS := $(LAYOUT_BUILD)/mussel_top/results/asap7/mussel_top/base
-SHARED_SCRIPTS := $(wildcard $(LAYOUT_HOME)/flow/scripts/scan_*.tcl) $(LAYOUT_HOME)/flow/scripts/sram_pin_vias.tcl
+SHARED_SCRIPTS := $(wildcard $(LAYOUT_HOME)/flow/scripts/scan_*.tcl) $(LAYOUT_HOME)/flow/scripts/sram_pin_vias.tcl \
+  $(LAYOUT_HOME)/flow/scripts/spare_cells.tcl
 CORE_SCRIPTS := $(wildcard $(LAYOUT_HOME)/flow/scripts/core_*.tcl) $(SHARED_SCRIPTS)
 TOP_SCRIPTS := $(wildcard $(LAYOUT_HOME)/flow/scripts/top_*.tcl) $(SHARED_SCRIPTS)
 
@@ -187,3 +188,39 @@ clock-entry: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def
 	  --rule clk_trunk M7 0.95 4.0 clk clk_trunk hclk
 	set -o pipefail; $(call layout_flow,mussel_top) run RUN_SCRIPT=$(LAYOUT_HOME)/scripts/clock_entry.tcl \
 	  RUN_LOG_NAME_STEM=clock_entry | grep '^clock-entry'
+
+# metal-only ECO on the routed top: spares connected on the base database,
+# only the changed nets routed with every other wire held, the result spliced
+# into the base DEF, then the final report and GDS of variant eco
+ECO_RESULTS := $(LAYOUT_BUILD)/mussel_top/results/asap7/mussel_top/eco
+eco_flow = $(call layout_flow,mussel_top) FLOW_VARIANT=eco
+
+STAMP_FILES_eco_spares = $(LAYOUT_HOME)/flow/scripts/eco_spares.tcl
+$(ECO_RESULTS)/eco_netlist.def $(ECO_RESULTS)/eco_nets.txt &: $(TOP_RESULTS)/6_final.odb $(STAMPS)/eco_spares.sha
+	mkdir -p $(ECO_RESULTS)
+	$(eco_flow) run RUN_SCRIPT=$(LAYOUT_HOME)/flow/scripts/eco_spares.tcl RUN_LOG_NAME_STEM=eco_1_spares \
+	  ECO_START=$(TOP_RESULTS)/6_final.odb
+
+STAMP_FILES_eco_route = $(LAYOUT_HOME)/flow/scripts/eco_route.tcl $(LAYOUT_HOME)/scripts/eco_splice.py \
+  $(LAYOUT_HOME)/flow/scripts/eco_database.tcl
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/eco_netlist.def $(STAMPS)/eco_route.sha
+	$(eco_flow) run RUN_SCRIPT=$(LAYOUT_HOME)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=eco_2_route
+	grep 'Number of violations' $(LAYOUT_BUILD)/mussel_top/logs/asap7/mussel_top/eco/eco_2_route.log | tail -1 \
+	  | grep -q ' = 0$$' || { echo "eco-route: the router left violations"; exit 1; }
+	python3 $(LAYOUT_HOME)/scripts/eco_splice.py $(ECO_RESULTS)/eco_netlist.def $(ECO_RESULTS)/eco_routed_scratch.def \
+	  $(ECO_RESULTS)/eco_nets.txt $(ECO_RESULTS)/eco.def
+	$(eco_flow) run RUN_SCRIPT=$(LAYOUT_HOME)/flow/scripts/eco_database.tcl RUN_LOG_NAME_STEM=eco_3_database
+	cp $(TOP_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+
+$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def &: $(ECO_RESULTS)/6_1_fill.odb
+	$(eco_flow) do-6_final.sdc do-6_report
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def $(PARTITION_GDS)
+	$(eco_flow) do-gds
+
+$(LAYOUT_BUILD)/mussel_top_eco/final/6_final.%: $(ECO_RESULTS)/6_final.%
+	mkdir -p $(dir $@)
+	cp $< $@
+
+.PHONY: top-eco
+top-eco: $(LAYOUT_BUILD)/mussel_top_eco/final/6_final.def $(LAYOUT_BUILD)/mussel_top_eco/final/6_final.gds

@@ -18,10 +18,16 @@ HOLD_NAME = re.compile(r"^hold\d+$")
 # the tree builder's buffers and dummy loads
 TREE_NAME = re.compile(r"^(clkbuf_|clkload\d)")
 
+# spare groups, spare_<group>_<type>_<count>
+SPARE_NAME = re.compile(r"^spare_\d{2,}_([A-Za-z0-9]+)_\d+$")
+SPARE_TYPES = ("TIELOx1", "TIEHIx1", "INVx2", "NAND2x1", "NOR2x1", "AND2x2", "OR2x2", "AOI21x1", "OAI21x1", "XOR2x1",
+               "BUFx2", "SDFHx1")
+SPARE_LIBRARY = "_ASAP7_75t_L"
+
 PHYSICAL = {("CORE", "SPACER"), ("CORE", "WELLTAP"), ("ENDCAP", None)}
 PLACED = {"PLACED", "FIXED", "COVER"}
-CELL_CLASSES = ("logic", "hold", "clock", "other")
-HEADINGS = ("level", "logic", "hold buffers", "clock tree", "other repair", "placed cells", "SRAMs",
+CELL_CLASSES = ("logic", "hold", "clock", "other", "spare")
+HEADINGS = ("level", "logic", "hold buffers", "clock tree", "other repair", "spares", "placed cells", "SRAMs",
             "partitions", "specification")
 
 
@@ -138,6 +144,7 @@ def classify(design, components, clock_instances, masters, designs, synthesized,
     partitions = collections.Counter()
     unclassified = []
     ambiguous = []
+    strays = []
     for name, component in components.items():
         master = component["master"]
         if component["status"] not in PLACED:
@@ -147,6 +154,9 @@ def classify(design, components, clock_instances, masters, designs, synthesized,
         added = cell and (component["source"] == "TIMING" or any(p.match(name) for p in created))
         hold = bool(HOLD_NAME.match(name))
         on_clock = name in clock_instances
+        spare = SPARE_NAME.match(name)
+        if spare and (spare.group(1) not in SPARE_TYPES or master != spare.group(1) + SPARE_LIBRARY):
+            strays.append("%s (%s)" % (name, master))
         rules = {
             "partition": master in designs and master != design,
             "sram": kind is not None and kind[0] == "BLOCK",
@@ -155,6 +165,7 @@ def classify(design, components, clock_instances, masters, designs, synthesized,
             "hold": added and hold,
             "clock": added and on_clock,
             "other": added and not hold and not on_clock,
+            "spare": cell and spare is not None,
         }
         matched = [rule for rule, holds in rules.items() if holds]
         if not matched:
@@ -175,6 +186,9 @@ def classify(design, components, clock_instances, masters, designs, synthesized,
         raise CountError("%s: %s in no class, first %s" % (design, components_text(unclassified), unclassified[0]))
     if ambiguous:
         raise CountError("%s: %s in more than one class, first %s" % (design, components_text(ambiguous), ambiguous[0]))
+    if strays:
+        raise CountError("%s: %s named as spares but not on that type's master in the spare mix, first %s" % (
+            design, components_text(strays), strays[0]))
     counts["cells"] = sum(counts[name] for name in CELL_CLASSES)
     return counts, partitions
 

@@ -9,6 +9,7 @@ and the exit status is 1 when any failed.
 """
 
 import argparse
+import collections
 import re
 import sys
 
@@ -31,6 +32,9 @@ CORE_PIN_ORDER = [("in_",), ("cfg_",), ("rst_n", "scan_"), ("ret_", "sts_"), ("c
 MESH_MAX_WIDTH = 2.0
 MESH_MIN_SPACING = 1.0
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+SPARE_NAME = re.compile(r"^spare_(\d{2,})_([A-Za-z0-9]+)_(\d+)$")
+SPARE_LIBRARY = "_ASAP7_75t_L"
+SPARE_STATUS = ("FIRM", "FIXED")
 
 failures = []
 
@@ -106,9 +110,10 @@ def read_def(path):
         if placed:
             layout["components"][words[1]] = {
                 "master": words[2], "x": float(placed.group(2)) / scale, "y": float(placed.group(3)) / scale,
-                "orient": placed.group(4)}
+                "orient": placed.group(4), "status": placed.group(1)}
         else:
-            layout["components"][words[1]] = {"master": words[2], "x": None, "y": None, "orient": None}
+            layout["components"][words[1]] = {"master": words[2], "x": None, "y": None, "orient": None,
+                                               "status": None}
 
     for statement in statements(text, "PINS"):
         name = statement.split()[1]
@@ -206,10 +211,11 @@ def inside(inner, outer, slack=1e-3):
 
 def read_config(path):
     settings = {}
-    for line in open(path):
+    text = re.sub(r"\\\n", " ", open(path).read())
+    for line in text.splitlines():
         found = re.match(r"\s*(?:override\s+)?export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
         if found:
-            settings[found.group(1)] = found.group(2)
+            settings[found.group(1)] = re.sub(r"\s+", " ", found.group(2))
     return settings
 
 
@@ -305,7 +311,8 @@ def trace_chains(layout, macros, settings):
             net = net_of.get((upstream, "CLK"), net_of.get((upstream, "A")))
         return None
 
-    scan_flops = {name for name, c in layout["components"].items() if c["master"].startswith("SDFH")}
+    scan_flops = {name for name, c in layout["components"].items()
+                  if c["master"].startswith("SDFH") and not SPARE_NAME.match(name)}
 
     def reaches_port(net, port, depth=0):
         if port in port_nets.get(net, []):
@@ -372,11 +379,119 @@ def check_scan_enable(layout, macros, net_of, loads, port_net):
             elif pin == "SE":
                 reached += 1
                 inverted += odd
-    scan_flops = sum(1 for c in layout["components"].values() if c["master"].startswith("SDFH"))
+    scan_flops = sum(1 for name, c in layout["components"].items()
+                     if c["master"].startswith("SDFH") and not SPARE_NAME.match(name))
     check(reached >= scan_flops, "scan_en reaches %d SE pins of %d scan flops" % (reached, scan_flops))
     check(inverted == 0, "scan_en reaches %d SE pins inverted" % inverted)
     check(widest <= SCAN_ENABLE_FANOUT, "a scan_en net drives %d loads, more than %d" % (widest, SCAN_ENABLE_FANOUT))
     return widest
+
+
+# spare groups: the mix, one row, inputs tied low, outputs open, and every
+# row point near a group
+
+def farthest_row_point(rows, sites, centres):
+    """The row point, every 1 um along every row, farthest from its nearest centre."""
+    farthest = (-1.0, None)
+    for site, (x1, y, x2) in rows:
+        middle = y + sites[site][1] / 2
+        ordered = sorted((x, abs(cy - middle)) for x, cy in centres)
+
+        # nearest centre as min(x + best west of x, best east of x - x)
+        east = [float("inf")] * (len(ordered) + 1)
+        for index in range(len(ordered) - 1, -1, -1):
+            east[index] = min(east[index + 1], ordered[index][1] + ordered[index][0])
+        west = float("inf")
+        index = 0
+        steps = int((x2 - x1) // 1)
+        points = [x1 + step for step in range(steps + 1)] + ([x2] if x2 - x1 - steps > 1e-6 else [])
+        for x in points:
+            while index < len(ordered) and ordered[index][0] <= x:
+                west = min(west, ordered[index][1] - ordered[index][0])
+                index += 1
+            gap = min(x + west, east[index] - x)
+            if gap > farthest[0]:
+                farthest = (gap, (x, middle))
+    return farthest
+
+
+def check_spares(layout, macros, sites, settings):
+    groups = {}
+    for name, component in layout["components"].items():
+        if not name.startswith("spare_"):
+            continue
+        found = SPARE_NAME.match(name)
+        if not check(found, "%s is not named spare_NN_TYPE_K" % name):
+            continue
+        check(component["master"] == found.group(2) + SPARE_LIBRARY, "spare %s is a %s" % (name, component["master"]))
+        groups.setdefault(found.group(1), []).append(name)
+    check(groups, "no spare groups")
+    planned = settings.get("SPARE_GROUPS")
+    if check(planned is not None, "the configuration sets no SPARE_GROUPS"):
+        check(len(groups) == int(planned), "%d spare groups, the plan gives %s" % (len(groups), planned))
+
+    net_of = {}
+    for net, members in layout["nets"].items():
+        for inst, pin in members:
+            net_of[(inst, pin)] = net
+    words = settings.get("SPARE_CELLS", "").split()
+    if not check(words and len(words) % 2 == 0, "the configuration gives no SPARE_CELLS mix"):
+        return {}
+    mix = collections.Counter({kind: int(count) for kind, count in zip(words[::2], words[1::2])})
+    kinds = collections.Counter()
+    centres = []
+    for number, names in sorted(groups.items()):
+        cells = {name: layout["components"][name] for name in names}
+        held = collections.Counter(cell["master"].replace(SPARE_LIBRARY, "") for cell in cells.values())
+        kinds.update(held)
+        check(held == mix, "spare group %s is off the mix, missing %s and extra %s" % (
+            number, sorted((mix - held).elements()), sorted((held - mix).elements())))
+
+        # one row, FIRM or FIXED
+        loose = sorted(name for name, cell in cells.items() if cell["status"] not in SPARE_STATUS)
+        if not check(not loose, "spare group %s has %d cells neither FIRM nor FIXED, such as %s" % (
+                number, len(loose), loose[:2])):
+            continue
+        first = min(cells.values(), key=lambda cell: cell["x"])
+        left = first["x"]
+        right = max(cell["x"] + macros[cell["master"]]["width"] for cell in cells.values())
+        on_row = [row for _, row in layout["rows"] if abs(row[1] - first["y"]) < 1e-3
+                  and row[0] - 1e-3 <= left and right <= row[2] + 1e-3]
+        check(on_row and all(abs(cell["y"] - first["y"]) < 1e-3 for cell in cells.values()),
+              "spare group %s does not lie on one row" % number)
+        centres.append(((left + right) / 2, first["y"] + macros[first["master"]]["height"] / 2))
+
+        # inputs on the group's tie net, outputs open
+        tie = "spare_%s_TIELOx1_1" % number
+        tie_net = tie + "_net"
+        untied = []
+        driving = []
+        for name, cell in sorted(cells.items()):
+            for pin, shape in macros[cell["master"]]["pins"].items():
+                if shape["use"] in ("POWER", "GROUND"):
+                    continue
+                net = net_of.get((name, pin))
+                if shape["direction"] == "INPUT" and net != tie_net:
+                    untied.append("%s/%s" % (name, pin))
+                elif shape["direction"] != "INPUT" and (name, pin) != (tie, "L") and net is not None:
+                    driving.append("%s/%s on %s" % (name, pin, net))
+        check(not untied, "spare group %s has %d inputs off %s, such as %s" % (number, len(untied), tie_net, untied[:2]))
+        check(not driving, "spare group %s has %d outputs on nets, such as %s" % (number, len(driving), driving[:2]))
+        drivers = []
+        for inst, pin in layout["nets"].get(tie_net, []):
+            master = layout["components"].get(inst, {}).get("master")
+            if inst == "PIN" or macros.get(master, {}).get("pins", {}).get(pin, {}).get("direction") != "INPUT":
+                drivers.append((inst, pin))
+        check(drivers == [(tie, "L")], "%s is driven by %s, not %s/L alone" % (tie_net, drivers[:3], tie))
+
+    # largest distance from a row point to the nearest group centre
+    limit = settings.get("SPARE_DISTANCE")
+    farthest, place = farthest_row_point(layout["rows"], sites, centres)
+    if check(limit is not None, "the configuration sets no SPARE_DISTANCE") and check(place, "the DEF has no rows"):
+        check(farthest <= float(limit) + 1e-6,
+              "row point (%.2f, %.2f) is %.2f um from the nearest spare group, above %s um" % (place + (farthest, limit)))
+    return {"spare_cells": {kind: kinds[kind] for kind in mix}, "spare_groups": len(groups),
+            "spare_farthest_um": "%.2f at %s" % (farthest, place and "(%.2f, %.2f)" % place)}
 
 
 # the partition
@@ -455,7 +570,9 @@ def check_partition(layout, macros, sites, settings):
     check_layers(layout, settings, "M5")
     chains, net_of, loads, port_net = trace_chains(layout, macros, settings)
     widest = check_scan_enable(layout, macros, net_of, loads, port_net)
-    return {"utilization_pct": round(utilization, 1), "chains": chains, "scan_en_widest_net": widest}
+    figures = {"utilization_pct": round(utilization, 1), "chains": chains, "scan_en_widest_net": widest}
+    figures.update(check_spares(layout, macros, sites, settings))
+    return figures
 
 
 # the top's mesh: straps no wider than the kit allows, and neighbours of
@@ -560,8 +677,10 @@ def check_top(layout, macros, sites, settings):
     check_macro_halos(layout, macros, settings, sites)
     chains, net_of, loads, port_net = trace_chains(layout, macros, settings)
     widest = check_scan_enable(layout, macros, net_of, loads, port_net)
-    return {"channels_um": {k: round(v, 3) for k, v in channels.items()}, "chains": chains,
-            "scan_en_widest_net": widest}
+    figures = {"channels_um": {k: round(v, 3) for k, v in channels.items()}, "chains": chains,
+               "scan_en_widest_net": widest}
+    figures.update(check_spares(layout, macros, sites, settings))
+    return figures
 
 
 def main():

@@ -17,6 +17,7 @@ SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_\w+$")
 OTHER_FLOP = re.compile(r"^(DFF|DHL|DLL)\w*_ASAP7_75t_\w+$")
 BUFFER = re.compile(r"^(BUF|HB\d)\w*_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_\w+$")
+TIE_CELL = re.compile(r"^TIE(LO|HI)x\d+_ASAP7_75t_\w+$")
 SEARCH_DEPTH = 12
 MIN_WINDOW = 64
 
@@ -127,6 +128,29 @@ def count_flops(modules, name, pattern, prefix=""):
     return found
 
 
+def spare_flops(modules, name, prefix=""):
+    """Scan flops named spare_*, split into those clocked by a tie cell and the others with their clock net."""
+    tied = []
+    loose = []
+    module = modules[name]
+    tie_nets = set()
+    for master, pins in module.instances.values():
+        if TIE_CELL.match(master):
+            tie_nets.update(pins.get("L", []) + pins.get("H", []))
+    for instance, (master, pins) in module.instances.items():
+        if master in modules:
+            inner_tied, inner_loose = spare_flops(modules, master, prefix + instance + "/")
+            tied.extend(inner_tied)
+            loose.extend(inner_loose)
+        elif SCAN_FLOP.match(master) and instance.startswith("spare_"):
+            clock = pins.get("CLK", [None])[0]
+            if clock in tie_nets:
+                tied.append(prefix + instance)
+            else:
+                loose.append((prefix + instance, clock))
+    return tied, loose
+
+
 def trace(top, out_dir, paths):
     modules = netlist.read(paths)
     if top not in modules:
@@ -141,7 +165,13 @@ def trace(top, out_dir, paths):
     others = count_flops(modules, top, OTHER_FLOP)
     width = len(modules[top].bits("scan_in"))
 
+    # spare flops, clock tied off, belong to no chain
     failures = []
+    spares, loose = spare_flops(modules, top)
+    for flop, clock in loose:
+        failures.append("spare flop %s has its clock on %s, which no tie cell drives" % (flop, clock))
+    chained = sorted(set(scan_flops) - set(spares))
+
     chains = []
     on_chains = set()
     for bit in range(width):
@@ -159,20 +189,23 @@ def trace(top, out_dir, paths):
         chains.append({"bit": bit, "length": len(flops), "inverted": inversion,
                        "first": flops[0] if flops else None, "last": flops[-1] if flops else None})
 
-    missing = sorted(set(scan_flops) - on_chains)
+    missing = sorted(set(chained) - on_chains)
     if missing:
-        failures.append("%d of %d scan flops are on no chain, such as %s" % (len(missing), len(scan_flops), missing[:3]))
+        failures.append("%d of %d scan flops are on no chain, such as %s" % (len(missing), len(chained), missing[:3]))
+    spares_on_chains = sorted(on_chains.intersection(spares))
+    if spares_on_chains:
+        failures.append("%d spare flops are on chains, such as %s" % (len(spares_on_chains), spares_on_chains[:3]))
 
     os.makedirs(out_dir, exist_ok=True)
     with open(os.path.join(out_dir, "chains.json"), "w") as handle:
-        json.dump({"top": top, "netlists": paths, "scan_flops": len(scan_flops), "other_flops": len(others),
-                   "chains": chains, "failures": failures}, handle, indent=1)
+        json.dump({"top": top, "netlists": paths, "scan_flops": len(chained), "spare_flops": len(spares),
+                   "other_flops": len(others), "chains": chains, "failures": failures}, handle, indent=1)
     longest = max((chain["length"] for chain in chains), default=0)
     # after the longest chain has filled, a window at least as long again
     with open(os.path.join(out_dir, "cycles"), "w") as handle:
         handle.write("%d\n" % (longest + max(longest, MIN_WINDOW) + 16))
-    print("%s: %d chains traced, %d scan flops, %d flops off the chains, longest chain %d" % (
-        top, len(chains), len(scan_flops), len(others), longest))
+    print("%s: %d chains traced, %d scan flops, %d spare scan flops left out, %d flops off the chains, longest chain %d" % (
+        top, len(chains), len(chained), len(spares), len(others), longest))
     for failure in failures:
         print("  " + failure)
     if failures:

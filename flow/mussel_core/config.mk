@@ -37,6 +37,13 @@ export MACRO_ROWS_HALO_X = 3.0
 export MACRO_ROWS_HALO_Y = 1.08
 export IO_CONSTRAINTS = $(MUSSEL_HOME)/flow/scripts/core_pins.tcl
 export POST_FLOORPLAN_TCL = $(MUSSEL_HOME)/flow/scripts/scan_swap.tcl
+# spare groups close enough that a fix with x1 legs to a spare and back costs
+# at most 100 ps at SS (doc/plan.rst, Spare cells); the groups that takes
+export SPARE_DISTANCE = 30
+# spare groups of 15 cells, the tie cells first
+export SPARE_CELLS = TIELOx1 1 TIEHIx1 1 INVx2 2 NAND2x1 2 NOR2x1 2 AND2x2 1 OR2x2 1 AOI21x1 1 OAI21x1 1 \
+  XOR2x1 1 BUFx2 1 SDFHx1 1
+export SPARE_GROUPS = 17
 
 # power grid
 export PDN_TCL = $(MUSSEL_HOME)/flow/scripts/core_pdn.tcl

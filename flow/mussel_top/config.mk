@@ -40,6 +40,18 @@ export IO_CONSTRAINTS = $(MUSSEL_HOME)/flow/scripts/top_pins.tcl
 export IO_PLACER_H = M6
 export IO_PLACER_V = M7
 export POST_FLOORPLAN_TCL = $(MUSSEL_HOME)/flow/scripts/scan_swap.tcl
+# spare groups close enough that a fix with x1 legs to a spare and back costs
+# at most 100 ps at SS (doc/plan.rst, Spare cells); the groups that takes
+export SPARE_DISTANCE = 30
+# spare groups of 14 cells; with a spare flop in each of the 49 groups the
+# tree builder doubled the top's clock buffers (250 to 552), which crowded the
+# east band until detailed routing failed
+export SPARE_CELLS = TIELOx1 1 TIEHIx1 1 INVx2 2 NAND2x1 2 NOR2x1 2 AND2x2 1 OR2x2 1 AOI21x1 1 OAI21x1 1 \
+  XOR2x1 1 BUFx2 1
+export SPARE_GROUPS = 48
+# the tree's root and the partitions' clock buffers take the crossing's free
+# sites; a group there moved the root 150 um north
+export SPARE_KEEPOUT = 12
 
 # power grid
 export PDN_TCL = $(MUSSEL_HOME)/flow/scripts/top_pdn.tcl

@@ -57,6 +57,7 @@ set next_flop [dict create]
 set heads [dict create]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} continue
   set source [scan_source [$inst findITerm SI]]
   if {$source eq ""} {
     utl::error FLW 955 "scan input of [$inst getName] has no flop or port behind it"

@@ -49,3 +49,6 @@ source $::env(MUSSEL_HOME)/flow/scripts/sram_pin_vias.tcl
 # an unconnected supply stops the flow here
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# spare cells, before global placement
+source $::env(MUSSEL_HOME)/flow/scripts/spare_cells.tcl

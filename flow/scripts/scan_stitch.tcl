@@ -53,6 +53,7 @@ proc first_stage {inst domain} {
 set flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} continue
   dict lappend flops [clock_source [$inst findITerm CLK]] $inst
 }
 foreach domain [dict keys $flops] {
