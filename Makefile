@@ -21,6 +21,9 @@ help:
 	@echo "make view-check      the hand-off views held to the routed layouts and to sign-off"
 	@echo "make release         make signoff, cell-counts and clock-entry, then make handoff and make view-check"
 	@echo "make cell-counts     placed cells of each level and of the block by origin, held to sign-off's count"
+	@echo "make eco-sources     the patched copy of rtl/ and tb/ in build/eco/src, with its design.json"
+	@echo "make eco-bench       the patched bench's runs and ro_write on the patched RTL (eco-bench-base: ro_write and config must fail on the base RTL)"
+	@echo "make top-eco         the metal-only ECO on the routed top (eco-endpoints: the slack at its endpoints before and after)"
 
 # a fresh checkout gives every file a new date, so a stage depends on the
 # stamp STAMPS/NAME.sha of the files in STAMP_FILES_NAME, which is rewritten
@@ -114,11 +117,12 @@ ci-layout:
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_JOBS ?= 8
 SIGNOFF_BARS ?= --release
-SIGNOFF_STEPS := whole-core whole-top workload4-core workload4-top own-routed floorplan-routed flat-routed hotspots
+SIGNOFF_STEPS := whole-core whole-top whole-top-eco workload4-core workload4-top own-routed floorplan-routed \
+  flat-routed flat-eco hotspots eco-endpoints
 
 .PHONY: signoff $(addprefix signoff-,$(SIGNOFF_STEPS))
 signoff:
-	$(MAKE) --no-print-directory macro-views core-final core-views top-final
+	$(MAKE) --no-print-directory macro-views core-final core-views top-final top-eco synth-eco
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory signoff-$$step || failed="$$failed $$step"; \
 	done; \
@@ -129,6 +133,8 @@ signoff-whole-core:
 	signoff run signoff/mussel_core.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_BARS) --out $(SIGNOFF_OUT)/mussel_core
 signoff-whole-top:
 	signoff run signoff/mussel_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_BARS) --out $(SIGNOFF_OUT)/mussel_top
+signoff-whole-top-eco:
+	signoff run signoff/mussel_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_BARS) --out $(SIGNOFF_OUT)/mussel_top_eco
 signoff-workload4-core:
 	signoff run signoff/mussel_core.toml -j $(SIGNOFF_JOBS) -D workload=workload4 --only power,ir \
 	  --out $(SIGNOFF_OUT)/mussel_core_workload4
@@ -141,6 +147,11 @@ signoff-floorplan-routed:
 	$(MAKE) -k --no-print-directory check-core-floorplan-routed check-top-floorplan-routed
 signoff-flat-routed:
 	$(MAKE) --no-print-directory flat-timing FLAT_TOP_OUT=$(SIGNOFF_OUT)/mussel_top FLAT_CORE_OUT=$(SIGNOFF_OUT)/mussel_core
+signoff-flat-eco:
+	$(MAKE) --no-print-directory flat-timing FLAT_TOP_OUT=$(SIGNOFF_OUT)/mussel_top_eco FLAT_CORE_OUT=$(SIGNOFF_OUT)/mussel_core \
+	  FLAT_DIR=$(abspath build)/checks/flat_timing_eco
+signoff-eco-endpoints:
+	$(MAKE) --no-print-directory eco-endpoints
 signoff-hotspots:
 	for run in mussel_top mussel_top_workload4; do \
 	  $(MAKE) --no-print-directory ir-hotspots IR_OUT=$(SIGNOFF_OUT)/$$run || exit 1; done
@@ -166,3 +177,4 @@ include scripts/views.mk
 include scripts/checks.mk
 include tools/checks.mk
 include tools/mutants.mk
+include eco/eco.mk

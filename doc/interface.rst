@@ -320,8 +320,10 @@ and ``ahb_hprot`` is ignored. Only word transfers (``ahb_hsize`` = 2) to a
 word-aligned address of the map below are supported. Any other transfer gets
 the two-cycle ERROR response and has no effect. Every supported transfer
 completes with OKAY and no wait state, so ``ahb_hreadyout`` is low only in the
-first cycle of an ERROR response. Writes to read-only registers are ignored.
-Read data of a reserved field is zero. A read returns the register as it stands
+first cycle of an ERROR response. A write to a read-only register (``STATUS``
+and the four counters, offsets 0x14 to 0x24) is not supported either: from
+release 1.2 it gets the two-cycle ERROR response and has no effect. Releases
+1.0 and 1.1 ignore such a write and give OKAY. Read data of a reserved field is zero. A read returns the register as it stands
 after every earlier write, including a write in the transfer just before it, so
 a read of ``STATUS`` right after a ``COMMIT`` write returns
 ``commit_pending`` = 1.

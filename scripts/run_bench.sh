@@ -5,6 +5,7 @@ cd "$(dirname "$0")/.."
 
 build=${BENCH_DIR:-build/bench}
 rtl=${BENCH_RTL:-rtl}
+testbench=${BENCH_TB:-tb/mussel_tb.sv}
 period_ns=0.941
 runs=("$@")
 if [[ ${#runs[@]} -eq 0 ]]; then
@@ -23,7 +24,7 @@ for file in "$rtl"/core/*.sv; do
     [[ $file == "$rtl"/core/mussel_code_pkg.sv ]] || core+=("$file")
 done
 sources=("$rtl"/common/*.sv "$rtl"/core/mussel_code_pkg.sv "${core[@]}" "$rtl"/top/*.sv macros/*.v macros/cells/*.v
-         tb/gating/gating_bind.sv tb/mussel_tb.sv)
+         tb/gating/gating_bind.sv "$testbench")
 
 # build
 mkdir -p "$build"

@@ -266,7 +266,7 @@ def sha256(path):
 
 def identity(args, lines):
     failures = []
-    config = tomllib.loads((args.root / "signoff" / "mussel_top.toml").read_text())
+    config = tomllib.loads((args.root / "signoff" / "mussel_top_design.toml").read_text())
     macro = next(item for item in config["macro"] if item["name"] == "mussel_core")
     pairs = [("mussel_core.lef", macro["lef"])]
     pairs += [(f"mussel_core_{corner}.lib", macro["lib"][corner]) for corner in CORNERS]

@@ -11,7 +11,7 @@ VIEW_CORNER_CODE_fast := FF
 
 view_cells = $(wildcard $(addprefix $(VIEW_KIT_LIB)/asap7sc7p5t_,$(addsuffix _$(VIEW_CORNER_CODE_$(1))_*,AO_LVT AO_SLVT \
   INVBUF_LVT INVBUF_SLVT OA_LVT OA_SLVT SEQ_LVT SEQ_SLVT SIMPLE_LVT SIMPLE_SLVT)))
-view_top_partition = $(abspath $(shell grep 'mussel_core_' signoff/mussel_top.toml | sed -n 's/.*$(1) = "\([^"]*\)".*/\1/p'))
+view_top_partition = $(abspath $(shell grep 'mussel_core_' signoff/mussel_top_design.toml | sed -n 's/.*$(1) = "\([^"]*\)".*/\1/p'))
 
 # Each level and corner: the port slacks and the reference register's early
 # and late clock arrival on sign-off's database and parasitics, then the model

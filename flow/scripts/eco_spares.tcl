@@ -1,0 +1,158 @@
+# metal-only ECO, logic part: writes to read-only registers get the ERROR
+# response. Spares are connected on the routed base database, and the nets
+# whose pins change lose their wires for the router; no cell is added, moved,
+# resized or removed.
+
+read_db $::env(ECO_START)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# the register block's flops whose D inputs change
+set flops [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential]} continue
+  if {[regexp {^u_register_block\.(write_pending|hreadyout|hresp)\$} [$inst getName] -> role]} {
+    if {[dict exists $flops $role]} {
+      utl::error FLW 960 "two flops for u_register_block.$role"
+    }
+    dict set flops $role $inst
+  }
+}
+if {[dict size $flops] != 3} {
+  utl::error FLW 961 "found [dict size $flops] of the register block's write_pending, hreadyout and hresp flops"
+}
+
+# port signals, each from the net where the register block's logic reads it:
+# past the port's input buffer and any hold buffers in line with it, so that
+# the new paths keep the hold delay of the old ones
+proc port_signal {port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 962 "no port $port"
+  }
+  set net [$bterm getNet]
+  set buffers 0
+  while {1} {
+    set loads [lmap iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set iterm
+    }]
+    set inst [[lindex $loads 0] getInst]
+    if {[llength $loads] != 1 || ![string match BUF* [[$inst getMaster] getName]]} break
+    set net [[$inst findITerm Y] getNet]
+    incr buffers
+  }
+  if {$buffers == 0} {
+    utl::error FLW 963 "port $port does not reach its loads through a buffer"
+  }
+  return $net
+}
+set signals [dict create]
+foreach {name port} {hresetn hresetn hsel ahb_hsel hready ahb_hready htrans1 ahb_htrans[1] hwrite ahb_hwrite
+                     a2 ahb_haddr[2] a3 ahb_haddr[3] a4 ahb_haddr[4] a5 ahb_haddr[5]} {
+  dict set signals $name [port_signal $port]
+}
+foreach role {write_pending hreadyout hresp} {
+  dict set signals ${role}_old [[[dict get $flops $role] findITerm D] getNet]
+}
+
+# the change: e is a write to register index 5 to 9 taken while hresetn is
+# high, and the three D inputs become old D and not e, old D and not e, old D
+# or e
+set gates {
+  ro_low      OAI21x1 {A1 a2 A2 a3 B a4}
+  a5_n        INVx2   {A a5}
+  ro          NAND2x1 {A ro_low B a5_n}
+  pair_1_n    NAND2x1 {A hresetn B hsel}
+  pair_2_n    NAND2x1 {A hready B htrans1}
+  pair_3_n    NAND2x1 {A hwrite B ro}
+  pairs_n     OR2x2   {A pair_1_n B pair_2_n}
+  e           NOR2x1  {A pairs_n B pair_3_n}
+  e_n         INVx2   {A e}
+  write_pending_new AND2x2 {A write_pending_old B e_n}
+  hreadyout_new     AND2x2 {A hreadyout_old B e_n}
+  hresp_new         OR2x2  {A hresp_old B e}
+}
+
+# spares nearest the flops, in gate order
+set centre_x 0
+set centre_y 0
+foreach inst [dict values $flops] {
+  lassign [$inst getLocation] x y
+  set centre_x [expr {$centre_x + $x / 3.0}]
+  set centre_y [expr {$centre_y + $y / 3.0}]
+}
+set free {}
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_\d+_(\w+?)_\d+$} [$inst getName] -> type]} continue
+  lassign [$inst getLocation] x y
+  lappend free [list [expr {abs($x - $centre_x) + abs($y - $centre_y)}] $type $inst]
+}
+set free [lsort -real -index 0 $free]
+
+set used {}
+set ties [dict create]
+foreach {output type pins} $gates {
+  set index [lsearch -index 1 $free $type]
+  if {$index < 0} {
+    utl::error FLW 964 "no free spare $type"
+  }
+  set inst [lindex $free $index 2]
+  set free [lreplace $free $index $index]
+  lappend used $inst
+  set tie [[$inst findITerm [lindex $pins 0]] getNet]
+  dict set ties [$tie getName] $tie
+  $tie setDoNotTouch 0
+  $inst setDoNotTouch 0
+
+  set net [$block findNet eco_$output]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block eco_$output]
+  }
+  dict set signals $output $net
+  [$inst findITerm Y] connect $net
+  foreach {pin signal} $pins {
+    if {![dict exists $signals $signal]} {
+      set early [odb::dbNet_create $block eco_$signal]
+      dict set signals $signal $early
+    }
+    [$inst findITerm $pin] disconnect
+    [$inst findITerm $pin] connect [dict get $signals $signal]
+  }
+  utl::info FLW 965 [format "%-18s %-8s %s at (%.2f, %.2f)" $output $type [$inst getName] \
+    {*}[lmap value [$inst getLocation] {expr {$value / double($dbu)}}]]
+}
+
+# the flops take their new D inputs
+foreach role {write_pending hreadyout hresp} {
+  set d [[dict get $flops $role] findITerm D]
+  $d disconnect
+  $d connect [dict get $signals ${role}_new]
+}
+
+# every net on a used spare, and the tie nets that lost pins, is routed again
+set touched $ties
+foreach inst $used {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm getSigType] eq "SIGNAL"} {
+      dict set touched [$net getName] $net
+    }
+  }
+  $inst setDoNotTouch 1
+}
+foreach net [dict values $ties] {
+  $net setDoNotTouch 1
+}
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set names [lsort [dict keys $touched]]
+utl::info FLW 966 "[llength $used] spares connected, [llength $names] nets to route: [join $names {, }]"
+
+set handle [open $::env(RESULTS_DIR)/eco_nets.txt w]
+puts $handle [join $names \n]
+close $handle
+write_def $::env(RESULTS_DIR)/eco_netlist.def

@@ -1,0 +1,38 @@
+include = ["signoff/mussel_top.limits.toml", "signoff/mussel_top_design.toml"]
+design = "build/eco/design.json"
+patience = 4
+
+# the top after its metal-only ECO: writes to read-only registers get the
+# ERROR response (eco/rtl.patch, doc/plan.rst, Metal-only changes)
+[files]
+synth = "build/eco/synth/synth.v"
+def = "build/mussel_top_eco/final/6_final.def"
+gds = "build/mussel_top_eco/final/6_final.gds"
+
+[frozen]
+start = "build/mussel_top/final/6_final.def"
+keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4"]
+reason = "the ECO routes on M2 to M4 only; M1 takes the via enclosures on the spares' and flops' pins, and V1 to V3 join the layers"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# nine port signals, three old and three new D nets, nine nets between
+# spares and the tie nets of two spare groups
+[[goal]]
+figure = "nets_rerouted"
+max = 26
