@@ -36,14 +36,16 @@ STAMP_FILES_synth_mussel_top = tools/synth.tcl constraints/mussel_top.sdc constr
   $(RTL_mussel_top) $(MACRO_LIBS_mussel_top)
 
 # The same inputs give the same netlist byte for byte, so an unchanged netlist
-# keeps its date and the layout after it stands.
+# keeps its date and the layout after it stands; the stamp takes that date
+# too, so the next make does not synthesize again.
 build/%/synth/synth.v: $$(STAMPS)/synth_$$*.sha
 	rm -rf build/$*/synth.new
 	mkdir -p build/$*/synth.new
 	$(SYNTH) --run-record build/$*/synth.new/run.json tools/synth.tcl $* build/$*/synth.new > build/$*/synth.new/synth.log 2>&1 \
 	  || { tail -20 build/$*/synth.new/synth.log; exit 1; }
 	grep -E '^(Warning|Error|Note: \[FLOW-04)' build/$*/synth.new/synth.log || true
-	if cmp -s build/$*/synth.new/synth.v build/$*/synth/synth.v; then touch -r build/$*/synth/synth.v build/$*/synth.new/synth.v; fi
+	if cmp -s build/$*/synth.new/synth.v build/$*/synth/synth.v; then \
+	  touch -r build/$*/synth/synth.v build/$*/synth.new/synth.v $(STAMPS)/synth_$*.sha; fi
 	rm -rf build/$*/synth
 	mv build/$*/synth.new build/$*/synth
 
