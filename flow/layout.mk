@@ -206,14 +206,15 @@ STAMP_FILES_eco_route = $(LAYOUT_HOME)/flow/scripts/eco_route.tcl $(LAYOUT_HOME)
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/eco_netlist.def $(STAMPS)/eco_route.sha
 	$(eco_flow) run RUN_SCRIPT=$(LAYOUT_HOME)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=eco_2_route
 	grep 'Number of violations' $(LAYOUT_BUILD)/mussel_top/logs/asap7/mussel_top/eco/eco_2_route.log | tail -1 \
-	  | grep -q ' = 0$$' || { echo "eco-route: the router left violations"; exit 1; }
+	  | grep -q ' = 0\.$$' || { echo "eco-route: the router left violations"; exit 1; }
 	python3 $(LAYOUT_HOME)/scripts/eco_splice.py $(ECO_RESULTS)/eco_netlist.def $(ECO_RESULTS)/eco_routed_scratch.def \
 	  $(ECO_RESULTS)/eco_nets.txt $(ECO_RESULTS)/eco.def
 	$(eco_flow) run RUN_SCRIPT=$(LAYOUT_HOME)/flow/scripts/eco_database.tcl RUN_LOG_NAME_STEM=eco_3_database
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 
 $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def &: $(ECO_RESULTS)/6_1_fill.odb
-	$(eco_flow) do-6_final.sdc do-6_report
+	$(eco_flow) do-6_report
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def $(PARTITION_GDS)
 	$(eco_flow) do-gds
