@@ -871,9 +871,11 @@ The top's groups have no flop. With a spare flop in each group, the tree
 builder built the top's clock tree with 552 buffers instead of about 300, over
 a hundred of them in the east band beside the SRAMs, and detailed routing
 failed there with some 4,000 markers (runs/16). A fix at the top that needs
-one more register bit is therefore a base-layer change. No group stands within 12 um of the partitions' clock pins, whose crossing holds
-the tree's root and the partitions' clock buffers: a group there moved the
-root 150 um north.
+one more register bit is therefore a base-layer change.
+
+No group stands within 12 um of the partitions' clock pins, whose crossing
+holds the tree's root and the partitions' clock buffers: a group there moved
+the root 150 um north.
 
 In the partition the spares add 27 um\ :sup:`2`, 0.17 points of utilization
 on release 1.1's 49.4%, within the floorplan's 48% and 2 points. The floorplan

@@ -36,26 +36,6 @@ if {[llength $roots] != 1} {
 set root [lindex $roots 0]
 $root rename clk_root
 
-# the tree builder can leave its root beside the pin, with a long plain wire
-# down to its first level; the root goes to the trunk's foot at the crossing
-# instead, the mean height of the partitions' clock pins, and the
-# legalization after the tree finds its site
-set partition [[ord::get_db] findMaster mussel_core]
-set pin_heights {}
-foreach inst [$block getInsts] {
-  if {[$inst getMaster] ne $partition} continue
-  lassign [[$inst findITerm clk] getAvgXY] found x y
-  lappend pin_heights $y
-}
-if {![llength $pin_heights]} {
-  utl::error FLW 957 "no partition clock pin for the tree's root"
-}
-set crossing_y [expr {[tcl::mathop::+ {*}$pin_heights] / double([llength $pin_heights]) / $dbu}]
-set root_width [expr {[[$root getMaster] getWidth] / double($dbu)}]
-set site_width 0.054
-$root setLocation [expr {round(round(($pin_x - $root_width / 2) / $site_width) * $site_width * $dbu)}] \
-  [expr {round(round($crossing_y / $row_height) * $row_height * $dbu)}]
-
 # the channel is the pass-through's fence from edge to edge, so the entry
 # joins that fence to stand at the pin
 foreach inst [list $entry $root] {
