@@ -78,11 +78,13 @@ gating-fault:
 	grep -m 1 'loop pipeline clock enabled while a finished frame waits' $(GATING_FAULT)/bench/drain_phase.log
 
 # sign-off groups that need only the sources
-.PHONY: function-core function-top mutants-core mutants-top
+.PHONY: function-core function-top function-eco mutants-core mutants-top
 function-core: macro-views
 	signoff run signoff/mussel_core.toml --only lock,design,bench,coverage --out $(CI_OUT)/function_core
 function-top: macro-views
 	signoff run signoff/mussel_top.toml --only lock,design,bench,coverage --out $(CI_OUT)/function_top
+function-eco: macro-views eco-sources
+	signoff run signoff/mussel_top_eco.toml --only lock,design,bench --out $(CI_OUT)/function_eco
 mutants-core: macro-views
 	signoff run signoff/mussel_core.toml --only mutants --out $(CI_OUT)/mutants_core
 mutants-top: macro-views
@@ -96,15 +98,17 @@ early-core: $(abspath build)/mussel_core/results/asap7/mussel_core/base/3_3_plac
 early-top: build/mussel_top/synth/synth.v macro-views
 	signoff run signoff/mussel_top.toml --early $< --out $(CI_OUT)/early_top
 
-# every landing: the function checks beside the partition's flow through
-# global placement, then its equivalence and the early runs
+# every landing: the function checks, the ECO'd top's included, beside the
+# partition's flow through global placement, then its equivalence and the
+# early runs
 .PHONY: ci ci-function ci-layout
 ci:
 	$(MAKE) --no-print-directory model-check cases-check macro-views-check macro-views
 	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-function ci-layout
 
 ci-function:
-	$(MAKE) --no-print-directory function-core function-top mutants-core mutants-top bench gating-fault mutant-equiv
+	$(MAKE) --no-print-directory function-core function-top function-eco eco-bench-base mutants-core mutants-top bench \
+	  gating-fault mutant-equiv
 
 ci-layout:
 	$(MAKE) --no-print-directory check-core-floorplan
@@ -117,8 +121,8 @@ ci-layout:
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_JOBS ?= 8
 SIGNOFF_BARS ?= --release
-SIGNOFF_STEPS := whole-core whole-top whole-top-eco workload4-core workload4-top own-routed floorplan-routed \
-  flat-routed flat-eco hotspots eco-endpoints
+SIGNOFF_STEPS := whole-core whole-top whole-top-eco workload4-core workload4-top workload4-top-eco own-routed \
+  floorplan-routed flat-routed flat-eco hotspots eco-endpoints
 
 .PHONY: signoff $(addprefix signoff-,$(SIGNOFF_STEPS))
 signoff:
@@ -141,6 +145,9 @@ signoff-workload4-core:
 signoff-workload4-top:
 	signoff run signoff/mussel_top.toml -j $(SIGNOFF_JOBS) -D workload=workload4 --only power,ir \
 	  --out $(SIGNOFF_OUT)/mussel_top_workload4
+signoff-workload4-top-eco:
+	signoff run signoff/mussel_top_eco.toml -j $(SIGNOFF_JOBS) -D workload=workload4 --only power,ir \
+	  --out $(SIGNOFF_OUT)/mussel_top_eco_workload4
 signoff-own-routed:
 	$(MAKE) -k --no-print-directory xcheck scan-check vt-check outline-check CHECK_STAGE=6_final
 signoff-floorplan-routed:
@@ -155,6 +162,9 @@ signoff-eco-endpoints:
 signoff-hotspots:
 	for run in mussel_top mussel_top_workload4; do \
 	  $(MAKE) --no-print-directory ir-hotspots IR_OUT=$(SIGNOFF_OUT)/$$run || exit 1; done
+	for run in mussel_top_eco mussel_top_eco_workload4; do \
+	  $(MAKE) --no-print-directory ir-hotspots IR_OUT=$(SIGNOFF_OUT)/$$run \
+	    IR_DEF=$(abspath build)/mussel_top_eco/final/6_final.def || exit 1; done
 	for run in mussel_core mussel_core_workload4; do \
 	  $(MAKE) --no-print-directory ir-hotspots IR_OUT=$(SIGNOFF_OUT)/$$run \
 	    IR_DEF=$(abspath build)/mussel_core/final/6_final.def || exit 1; done

@@ -1008,12 +1008,75 @@ group's worst slack.
 constraints, which no Liberty arc can carry. The chip must apply the same
 bound of one ``clk`` period from the pin to the synchronizers.
 
+Spare cells and metal-only changes
+----------------------------------
+
+Both levels carry spare cells for late fixes in metal and vias alone. They
+stand in groups on one row, named ``spare_NN_TYPE_K`` (group *NN*, cell type,
+*K*-th of its type in the group), placed before global placement, FIRM and
+dont_touch. Every input of a group is tied to the group's ``TIELOx1``
+(net ``spare_NN_TIELOx1_1_net``), every output is open, and no spare is on a
+scan chain. Every point of every row lies within 30 um of a group's centre,
+except within 12 um of the top's centre crossing, which holds no group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Cells of a group
+   * - ``mussel_core`` (each copy)
+     - 17
+     - ``TIELOx1``, ``TIEHIx1``, 2 ``INVx2``, 2 ``NAND2x1``, 2 ``NOR2x1``,
+       ``AND2x2``, ``OR2x2``, ``AOI21x1``, ``OAI21x1``, ``XOR2x1``,
+       ``BUFx2``, ``SDFHx1`` (15)
+   * - ``mussel_top``
+     - 48
+     - the same without ``SDFHx1`` (14)
+
+The groups' places are in the hand-off DEF and netlist. The partition's
+spares can be used only in a new layout of the partition, whose GDS, LEF and
+Liberty the top then takes again.
+
+A metal-only change at the top follows the pattern of release 1.2's ECO
+(``make top-eco``, see :doc:`plan`, Metal-only changes). The RTL and bench
+changes stand as patches in ``eco/``. ``flow/scripts/eco_spares.tcl`` finds
+the changed flops and the port signals by query on the routed base database,
+takes the spares nearest the flops, reconnects their inputs from the tie net
+to the logic, gives the flops their new D nets, and removes the wires of every
+net whose pins changed. ``flow/scripts/eco_route.tcl`` then reads the result
+from DEF, holds every other net as special wiring, routes only the changed
+nets on M2 to M4, and ``scripts/eco_splice.py`` puts their wires into the base
+DEF, so that no other net and no cell changes. The final report and GDS of
+the flow variant ``eco`` follow. Sign-off's configuration
+``signoff/mussel_top_eco.toml`` compares the result with the base layout
+(``[frozen]``: base layers, placement, clock tree, ports, pins and outline
+unchanged, wires only on M1 to M4 and V1 to V3) and holds its goals: no cell
+added, removed, resized or moved, and at most the nets that the plan states
+rerouted. Its ``equiv`` compares the layout with the patched RTL resynthesized
+(``make synth-eco``), and ``rtl`` with the patched RTL.
+
+.. list-table:: Database of each hand-off view of release 1.2
+   :header-rows: 1
+
+   * - Level
+     - Layout
+     - Sign-off run
+   * - ``mussel_core``
+     - ``build/mussel_core/final`` (results ``base``)
+     - ``build/signoff/mussel_core``
+   * - ``mussel_top``
+     - ``build/mussel_top_eco/final`` (results ``eco``, the base layout after
+       its metal-only ECO)
+     - ``build/signoff/mussel_top_eco``
+
 Hand-off files
 --------------
 
 ``make handoff`` writes the views of each level into
 ``build/handoff/LEVEL`` (``mussel_top`` and ``mussel_core``) from the routed
-databases, with ``flow/scripts/handoff_views.tcl``. The partition's LEF and
+databases, the top's from the ECO'd layout, with
+``flow/scripts/handoff_views.tcl``. The partition's LEF and
 Liberty are copies of the views that the top's layout and sign-off read.
 Beside the views, each folder holds the power-virus activity and the power and
 drop results of both sign-off workloads, the run at an iteration limit of 8

@@ -375,6 +375,7 @@ def main():
     parser.add_argument("level")
     parser.add_argument("out_dir")
     parser.add_argument("--signoff", required=True)
+    parser.add_argument("--run", help="the sign-off run of the layout handed off, by default the level's")
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--limits", required=True)
     parser.add_argument("--period-ns", type=float, default=0.941)
@@ -396,7 +397,8 @@ def main():
             raise HandoffError("%s has no SRAM power estimates or drop limit" % args.limits)
         if not os.path.isfile(args.def_path):
             raise HandoffError("%s is missing" % args.def_path)
-        runs = [load_run(args.level, suffix, os.path.join(args.signoff, args.level + suffix), args.def_path)
+        run_name = args.run or args.level
+        runs = [load_run(args.level, suffix, os.path.join(args.signoff, run_name + suffix), args.def_path)
                 for _, suffix, _ in RUNS]
         os.makedirs(args.out_dir, exist_ok=True)
         write_activity(args.level, runs, args.period_ns, args.out_dir)

@@ -5,6 +5,9 @@ VIEW_REPORT ?= $(VIEW_HANDOFF)/view_check.txt
 VIEW_TOLERANCE ?= 5
 VIEW_KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 VIEW_MACRO_LIBS := $(abspath build/macros/fakeram_256x128.lib build/macros/fakeram_256x64.lib macros/ram_1r1w_128x64.lib)
+# the sign-off run of each level's hand-off: the top's is its ECO'd layout
+VIEW_RUN_mussel_core := mussel_core
+VIEW_RUN_mussel_top := mussel_top_eco
 VIEW_CORNER_CODE_slow := SS
 VIEW_CORNER_CODE_typical := TT
 VIEW_CORNER_CODE_fast := FF
@@ -20,11 +23,11 @@ view_top_partition = $(abspath $(shell grep 'mussel_core_' signoff/mussel_top_de
 define view_timing
 $(VIEW_WORK)/$(1)_$(2).tsv: $(VIEW_HANDOFF)/$(1)/$(1)_$(2).lib scripts/view_reference.tcl scripts/view_timing.tcl FORCE
 	@mkdir -p $(VIEW_WORK)
-	@test -s $(SIGNOFF_OUT)/$(1)/report.json || { echo "view-check: FAIL, no $(SIGNOFF_OUT)/$(1)/report.json"; exit 1; }
+	@test -s $(SIGNOFF_OUT)/$(VIEW_RUN_$(1))/report.json || { echo "view-check: FAIL, no $(SIGNOFF_OUT)/$(VIEW_RUN_$(1))/report.json"; exit 1; }
 	@VIEW_LEVEL=$(1) VIEW_ROOT=$(CURDIR) VIEW_OUT=$(abspath $(VIEW_WORK)/$(1)_$(2).reference) \
 	  VIEW_LIBS="$(call view_cells,$(2)) $(VIEW_MACRO_LIBS) $(if $(filter mussel_top,$(1)),$(call view_top_partition,$(2)))" \
-	  VIEW_ODB=$(SIGNOFF_OUT)/$(1)/layout/final.odb VIEW_SPEF=$(SIGNOFF_OUT)/$(1)/parasitics/$(VIEW_CORNER_CODE_$(2)).spef \
-	  VIEW_SIGNOFF_REPORT=$(abspath $(SIGNOFF_OUT)/$(1)/report.json) VIEW_CORNER_CODE=$(VIEW_CORNER_CODE_$(2)) \
+	  VIEW_ODB=$(SIGNOFF_OUT)/$(VIEW_RUN_$(1))/layout/final.odb VIEW_SPEF=$(SIGNOFF_OUT)/$(VIEW_RUN_$(1))/parasitics/$(VIEW_CORNER_CODE_$(2)).spef \
+	  VIEW_SIGNOFF_REPORT=$(abspath $(SIGNOFF_OUT)/$(VIEW_RUN_$(1))/report.json) VIEW_CORNER_CODE=$(VIEW_CORNER_CODE_$(2)) \
 	  openroad -threads 1 -no_init -exit scripts/view_reference.tcl > $(VIEW_WORK)/$(1)_$(2).reference.log 2>&1 \
 	  || { echo "view-check: FAIL, sign-off port timing of $(1) $(2)"; tail -3 $(VIEW_WORK)/$(1)_$(2).reference.log; exit 1; }
 	@VIEW_LEVEL=$(1) VIEW_CORNER=$(2) VIEW_ROOT=$(CURDIR) VIEW_WORK=$(abspath $(VIEW_WORK)) \
