@@ -8,8 +8,10 @@ or check that covers it. Rows 1 to 12 come from the review of the plan and
 rows 13 to 17 from a second reading of it. The third group holds the review of
 the changes that those fixes made, the fourth the review of the power grid's
 change after the first sign-off of the top (``runs/`` 09), the fifth the
-review of the clock tree and scan order change (``runs/`` 11), and the sixth
-the review of the top's clock entry (``runs/`` 14).
+review of the clock tree and scan order change (``runs/`` 11), the sixth
+the review of the top's clock entry (``runs/`` 14), and the seventh the review
+of the spare cells and the metal-only ECO (``runs/`` 16 and 17), with two
+faults that the first layout with spares showed (rows 75 and 76).
 
 In the last column, a name in code type such as ``mixed`` is a run of the
 top-level testbench, started as ``+test=mixed``. Sign-off checks are named as
@@ -352,4 +354,121 @@ floorplan check are the project's own scripts.
 |     |          | rose to 1.77% (limit 1.6%) from 134 strong     | repeaters along the channel.             |                          |
 |     |          | buffers that slew repair put beside the        |                                          |                          |
 |     |          | pass-through's drivers.                        |                                          |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| **Review of the spare cells and the metal-only ECO**                                                                                  |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 58  | High     | The ECO first took each AHB signal from the    | Each signal is taken past the input      | ``make eco-endpoints``,  |
+|     |          | net that the port's input buffer drives. Four  | buffer and every hold buffer in line     | sign-off ``slack`` on    |
+|     |          | of those ports have hold buffers after it, and | with it, where the register block's      | ``mussel_top_eco``,      |
+|     |          | hold buffers drive the three flops' D nets, so | logic reads it, and the new gates stand  | runs/17                  |
+|     |          | the shortest new path (hwrite, NAND2, NOR2,    | between the flops' hold buffers and      |                          |
+|     |          | OR2, hresp D) would have skipped the hold      | their D pins. The hold slack at the      |                          |
+|     |          | delay that the old paths needed at FF.         | three D pins is reported before and      |                          |
+|     |          |                                                | after.                                   |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 59  | High     | Routing a tapped net again changes every layer | On the base layout every tapped net and  | sign-off ``frozen`` on   |
+|     |          | it ran on. A tapped net on M5 or above would   | old D net runs on M2 to M4. The ECO      | ``mussel_top_eco``       |
+|     |          | change masks that the ECO keeps.               | routes on M2 to M4 only, and             |                          |
+|     |          |                                                | ``[frozen]`` allows M1 to M4 and V1 to   |                          |
+|     |          |                                                | V3.                                      |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 60  | High     | The reach *D* counted only wire, both legs on  | *D* is derived with x1 legs both ways at | doc/plan.rst, Spare      |
+|     |          | x2 spares: at 50 um a fix with an x1 outbound  | the weakest spare output (``NAND2x1``,   | cells; the floorplan     |
+|     |          | leg costs 82 ps and more with the spare's own  | 0.94 ps per um at SS), the spare's own   | check's distance         |
+|     |          | delay, against a 60 ps budget under the top's  | delay (35 ps) and the wires' RC, within  |                          |
+|     |          | 65 ps of slack.                                | 100 ps: 30 um at both levels. A fix on a |                          |
+|     |          |                                                | tighter path needs a nearer group or an  |                          |
+|     |          |                                                | x2 leg.                                  |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 61  | Medium   | The group count came out of the placement      | The plan gives the counts that *D* = 30  | floorplan check on the   |
+|     |          | loop, which a check against the loop's own     | um takes, 17 groups in the partition and | placed and routed        |
+|     |          | count cannot hold. On the outline the top      | 48 at the top, and ``SPARE_GROUPS``      | levels, ``make cell-     |
+|     |          | needs more groups than the plan gave.          | holds them. The floorplan check compares | counts``                 |
+|     |          |                                                | the number of groups and each group's    |                          |
+|     |          |                                                | mix with them.                           |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 62  | Medium   | The patched RTL could change other flops that  | Besides the three flops only ``hrdata``  | sign-off ``equiv`` and   |
+|     |          | read ``supported``, which the ECO leaves       | reads it, and only with ``hwrite`` low,  | ``rtl`` on               |
+|     |          | alone.                                         | where the change does nothing. Sign-off  | ``mussel_top_eco``       |
+|     |          |                                                | proves the ECO'd netlist against the     |                          |
+|     |          |                                                | patched RTL resynthesized and against    |                          |
+|     |          |                                                | the patched RTL.                         |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 63  | Medium   | The gating assumes that each flop's D pin      | The scan flop's D is the true next state | sign-off ``equiv`` on    |
+|     |          | carries the true next state. A flop stored     | (its output is QN), so the gating has    | ``mussel_top_eco``       |
+|     |          | inverted would need OR where the plan has AND. | the plan's polarity, and the equivalence |                          |
+|     |          |                                                | checks prove it.                         |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 64  | Medium   | One ``TIELOx1`` drives 27 pins of a partition  | The cells and tie nets are dont_touch,   | sign-off on both levels, |
+|     |          | group, the spare flop's clock among them. A    | and the flow's tie repair runs before    | runs/16                  |
+|     |          | tie-fanout repair could split the net, and the | the spares exist. Sign-off's structure,  |                          |
+|     |          | structure, crossing and equivalence checks     | crossings, equiv and timing checks ran   |                          |
+|     |          | could object to the unclocked flop and the     | with the spares in both levels and asked |                          |
+|     |          | open outputs.                                  | for no ``[[allow]]`` entry.              |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 65  | Medium   | Spare scan flops stand outside the chains, so  | Stitching and the scan reorder skip      | ``make scan-check``, the |
+|     |          | a check that counts every scan flop fails, and | ``spare_`` flops. The scan check counts  | floorplan check          |
+|     |          | a stitching step after the spares would chain  | them apart and fails if one is on a      |                          |
+|     |          | them.                                          | chain or has a clock that no tie cell    |                          |
+|     |          |                                                | drives. The chains keep 8 x 520 flops in |                          |
+|     |          |                                                | the partition and 450 to 463 at the top. |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 66  | Medium   | A later step that ignores dont_touch could     | The floorplan check also runs on the     | floorplan check on the   |
+|     |          | remove or move spares after the floorplan      | routed levels, and ``make cell-counts``  | routed levels, ``make    |
+|     |          | check has passed.                              | counts spares as a class of their own.   | cell-counts``            |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 67  | Medium   | The frozen check could fail on M1 shapes, on   | The ECO routes from M2, takes M1 only    | sign-off ``frozen``,     |
+|     |          | antenna diodes or on refill.                   | for via enclosures on the pins, runs no  | ``antenna`` and goals on |
+|     |          |                                                | antenna repair and no refill. The fill   | ``mussel_top_eco``       |
+|     |          |                                                | cells are placed cells and stay.         |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 68  | Medium   | The router could move neighbours of the new    | Every other net is held as special       | sign-off ``frozen`` and  |
+|     |          | wires, which would reroute more nets than the  | wiring while the ECO routes, and only    | goal ``nets_rerouted``   |
+|     |          | plan states.                                   | the listed nets are spliced into the     |                          |
+|     |          |                                                | base DEF. Sign-off counts the rerouted   |                          |
+|     |          |                                                | nets against the plan's 26.              |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 69  | Low      | The new path's setup was asserted without a    | The run record gives the setup and hold  | ``make eco-endpoints``,  |
+|     |          | figure, and the tapped nets gain load that no  | slack at the three D pins before and     | sign-off ``electrical``, |
+|     |          | resize can take.                               | after, and sign-off judges slew and      | runs/17                  |
+|     |          |                                                | capacitance.                             |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 70  | Low      | The plan did not state the partition's         | Release 1.1's routed partition stood at  | floorplan check, runs/16 |
+|     |          | utilization before the spares.                 | 49.4%; the spares add 0.17 points of     |                          |
+|     |          |                                                | area.                                    |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 71  | Low      | The spares' Vt was not named, and the delay    | Every spare is LVT, and the figures come | ``make vt-check``        |
+|     |          | figures depend on it.                          | from the LVT SS Liberty.                 |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 72  | Low      | ``NAND2x1`` was not shown to be the weakest    | The SS figures of every spare type are   | doc/plan.rst, Spare      |
+|     |          | spare output.                                  | given in the plan; ``NAND2x1`` is the    | cells                    |
+|     |          |                                                | weakest at 0.94 ps per um.               |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 73  | Low      | Row points under macros, or the group's        | Rows stop at the macro halos, so every   | floorplan check          |
+|     |          | length, could make the distance figure wrong.  | row point can be served; distances run   |                          |
+|     |          |                                                | to the group's centre, and the check     |                          |
+|     |          |                                                | samples every row every 1 um.            |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 74  | Low      | Views written from the base database would     | The hand-off writes the top's views from | ``make handoff``, ``make |
+|     |          | lack the ERROR behaviour, and the new AHB      | the ECO'd database, and ``make view-     | view-check``             |
+|     |          | input arcs.                                    | check`` holds them to its sign-off.      |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 75  | High     | With a spare flop in each of the top's groups, | The top's groups carry no flop (14       | runs/16, the top's       |
+|     |          | the tree builder built the top's clock tree    | cells). A fix at the top that needs one  | routed layout            |
+|     |          | with 552 buffers instead of about 300, 122 of  | more register bit is a base-layer        |                          |
+|     |          | them in the east band beside the SRAMs (21 in  | change.                                  |                          |
+|     |          | release 1.1), and detailed routing left some   |                                          |                          |
+|     |          | 4,000 markers there. The spares' place, their  |                                          |                          |
+|     |          | ties and their fence made no difference;       |                                          |                          |
+|     |          | deleting the flops alone brought the tree      |                                          |                          |
+|     |          | back.                                          |                                          |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 76  | High     | A spare group at the centre crossing took the  | No group stands within 12 um of the      | ``make clock-entry``,    |
+|     |          | sites that the tree's root needs, and the      | partitions' clock pins, and the tree     | runs/16                  |
+|     |          | legalizer moved the root 150 um north, which   | builder places its root at the crossing  |                          |
+|     |          | put the partitions' registers 190 ps later.    | as in release 1.1. Moving the root there |                          |
+|     |          |                                                | after the tree was built, tried first,   |                          |
+|     |          |                                                | put some 600 slew buffers around the     |                          |
+|     |          |                                                | crossing and the top's drop to 1.85%     |                          |
+|     |          |                                                | (limit 1.6%), and was withdrawn.         |                          |
 +-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
