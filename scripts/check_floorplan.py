@@ -269,8 +269,9 @@ def pin_side(component, macros):
 
 
 # cells that timing repair puts into a chain or the scan_en tree: buffers,
-# hold buffers, and inverters in pairs
-REPAIR_BUFFERS = ("BUF", "HB", "INV")
+# hold buffers, and inverters in pairs, clock inverters (CKINVDC) among them
+REPAIR_BUFFERS = ("BUF", "HB", "INV", "CKINV")
+INVERTERS = ("INV", "CKINV")
 
 
 def trace_chains(layout, macros, settings):
@@ -375,7 +376,7 @@ def check_scan_enable(layout, macros, net_of, loads, port_net):
         for inst, pin in members:
             master = layout["components"][inst]["master"]
             if master.startswith(REPAIR_BUFFERS) and pin == "A":
-                frontier.append((net_of.get((inst, "Y")), odd != master.startswith("INV")))
+                frontier.append((net_of.get((inst, "Y")), odd != master.startswith(INVERTERS)))
             elif pin == "SE":
                 reached += 1
                 inverted += odd
