@@ -369,8 +369,9 @@ floorplan check are the project's own scripts.
 | 59  | High     | Routing a tapped net again changes every layer | On the base layout every tapped net and  | sign-off ``frozen`` on   |
 |     |          | it ran on. A tapped net on M5 or above would   | old D net runs on M2 to M4. The ECO      | ``mussel_top_eco``       |
 |     |          | change masks that the ECO keeps.               | routes on M2 to M4 only, and             |                          |
-|     |          |                                                | ``[frozen]`` allows M1 to M4 and V1 to   |                          |
-|     |          |                                                | V3.                                      |                          |
+|     |          |                                                | ``[frozen]`` holds every layer from V4   |                          |
+|     |          |                                                | up, so only M1 to M4 and V1 to V3 may    |                          |
+|     |          |                                                | change.                                  |                          |
 +-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
 | 60  | High     | The reach *D* counted only wire, both legs on  | *D* is derived with x1 legs both ways at | doc/plan.rst, Spare      |
 |     |          | x2 spares: at 50 um a fix with an x1 outbound  | the weakest spare output (``NAND2x1``,   | cells; the floorplan     |

@@ -1182,7 +1182,8 @@ spares and the tie nets of the two groups, 26 in all. On the base layout
 every one of the tapped nets and old D nets runs on M2 to M4. The ECO routes
 on M2 to M4 while every other net is held as it is, so its masks are M1 to M4
 and V1 to V3 (M1 for the via enclosures on the pins), and every other layer
-keeps its shapes. No antenna repair and no refill follows: the fill cells are
+keeps its shapes: sign-off's ``[frozen]`` table holds V4 to M9 and the pad
+layer to the base. No antenna repair and no refill follows: the fill cells are
 placed cells and stay. The new logic is on ``hclk``, whose AHB inputs have
 1.25 ns of the 2.5 ns period, and the base layout has 770 to 860 ps of setup
 slack at the three D pins at SS and 18 to 28 ps of hold at FF; the run record
