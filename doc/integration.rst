@@ -1043,8 +1043,10 @@ A metal-only change at the top follows the pattern of release 1.2's ECO
 changes stand as patches in ``eco/``. ``flow/scripts/eco_spares.tcl`` finds
 the changed flops and the port signals by query on the routed base database,
 takes the spares nearest the flops, reconnects their inputs from the tie net
-to the logic, gives the flops their new D nets, and removes the wires of every
-net whose pins changed. ``flow/scripts/eco_route.tcl`` then reads the result
+to the logic, gives the flops their new D nets (at the input of a hold buffer
+in line with the D pin where the D net itself runs above M4), and removes the
+wires of every net whose pins changed. It stops if a net that it must reroute
+runs above M4, since that layer would change. ``flow/scripts/eco_route.tcl`` then reads the result
 from DEF, holds every other net as special wiring, routes only the changed
 nets on M2 to M4, and ``scripts/eco_splice.py`` puts their wires into the base
 DEF, so that no other net and no cell changes. The final report and GDS of

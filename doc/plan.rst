@@ -820,7 +820,8 @@ ps (``XOR2x1``), and the wire's own RC adds 2.8e-3 ps per
 um\ :sup:`2` on each leg (the platform's average signal layer, 32 ohm and
 0.173 fF per um). Then 2 x 0.94 *D* + 2 x 0.0028 *D*\ :sup:`2` + 35 = 100 ps
 gives *D* = 31 um, and both levels use *D* = 30 um. A fix on a path with less
-slack, such as the top's tightest at 65 ps, needs a nearer group or an x2
+slack, such as the top's tightest at 27 ps in release 1.2, needs a nearer
+group or an x2
 return leg. Every spare is LVT, like the flops, and the figures are from the
 LVT SS Liberty.
 
@@ -835,7 +836,9 @@ orientation, clear of taps. The cells are FIRM, and the cells and their tie
 nets are dont_touch, so repair and resizing leave them alone and the placer
 flows around them. A group that falls inside a unit's fence joins that fence.
 Spare flops stay out of the scan chains. Cell names begin with ``spare_``,
-followed by the group number and the cell's place in the group.
+followed by the group number and the cell's place in the group. Sign-off's
+structure, crossings and equivalence checks ran with the spares at both levels
+and asked for no ``[[allow]]`` entry for their tied inputs and open outputs.
 
 .. list-table::
    :header-rows: 1
@@ -1175,12 +1178,17 @@ address, built from spares as follows.
 That is 12 spares from the two groups nearest the three flops. Each port
 signal is taken where the register block's logic reads it, past the port's
 input buffer and any hold buffers in line with it, so the new paths start
-with the hold delay of the old ones. The new gates stand between the flops'
-own hold buffers and their D pins. The rerouted nets are the nine port
-signals, the three old D nets, the three new D nets, the nine nets between
-spares and the tie nets of the two groups, 26 in all. On the base layout
-every one of the tapped nets and old D nets runs on M2 to M4. The ECO routes
-on M2 to M4 while every other net is held as it is, so its masks are M1 to M4
+with the hold delay of the old ones. A flop's old D signal is taken at the
+first net back from its D pin, along the hold buffers in line with it, whose
+wires lie within M1 to M4, and the new gate drives that net's load pin. On
+release 1.2's base layout that is the D net itself for ``hreadyout`` and
+``hresp``; ``write_pending``'s D net runs on M5 from its last hold buffer, so
+its gate drives that buffer's input and the buffer stays after the gate. The
+stage stops with an error if a D input reaches no such net, or if a tapped port
+signal runs above M4. The rerouted nets are the nine port signals, the three
+old D signals, the three new D nets, the nine nets between spares and the tie
+nets of the two groups, 26 in all. The ECO routes on M2 to M4 while every
+other net is held as it is, so its masks are M1 to M4
 and V1 to V3 (M1 for the via enclosures on the pins), and every other layer
 keeps its shapes: sign-off's ``[frozen]`` table holds V4 to M9 and the pad
 layer to the base. No antenna repair and no refill follows: the fill cells are

@@ -52,8 +52,67 @@ foreach {name port} {hresetn hresetn hsel ahb_hsel hready ahb_hready htrans1 ahb
                      a2 ahb_haddr[2] a3 ahb_haddr[3] a4 ahb_haddr[4] a5 ahb_haddr[5]} {
   dict set signals $name [port_signal $port]
 }
+
+# the layers that the ECO may change; sign-off's [frozen] table holds the rest
+set eco_layers {M1 M2 M3 M4}
+proc wire_layers {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set layers [dict create]
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL"} {
+      dict set layers [$layer getName] 1
+    }
+  }
+  return [dict keys $layers]
+}
+proc within_eco_layers {net} {
+  foreach layer [wire_layers $net] {
+    if {$layer ni $::eco_layers} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# each flop's old D signal is taken where its wires lie on the ECO's layers:
+# from the D pin back along the hold buffers in line with it, the first net
+# routed within M1 to M4. The new gate drives that net's load pin, so a net
+# that the router had taken above M4 keeps its wires, and the hold buffers
+# after the gate keep their delay.
+set entries [dict create]
 foreach role {write_pending hreadyout hresp} {
-  dict set signals ${role}_old [[[dict get $flops $role] findITerm D] getNet]
+  set pin [[dict get $flops $role] findITerm D]
+  while {![within_eco_layers [$pin getNet]]} {
+    set net [$pin getNet]
+    set driver NULL
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      } elseif {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL" || [llength $loads] != 1 || ![string match hold* [[$driver getInst] getName]]} {
+      utl::error FLW 977 "the D input of $role reaches no net within [join $::eco_layers {, }] through hold buffers;\
+        [$net getName] runs on [join [wire_layers $net] {, }]"
+    }
+    set pin [[$driver getInst] findITerm A]
+  }
+  dict set entries $role $pin
+  dict set signals ${role}_old [$pin getNet]
+  utl::info FLW 978 "$role: old D signal [[$pin getNet] getName] at [[$pin getInst] getName]/[[$pin getMTerm] getName]"
+}
+foreach {name net} $signals {
+  if {![within_eco_layers $net]} {
+    utl::error FLW 979 "$name: [$net getName] runs on [join [wire_layers $net] {, }], beyond the ECO's layers"
+  }
 }
 
 # the change: e is a write to register index 5 to 9 taken while hresetn is
@@ -123,9 +182,9 @@ foreach {output type pins} $gates {
     {*}[lmap value [$inst getLocation] {expr {$value / double($dbu)}}]]
 }
 
-# the flops take their new D inputs
+# the flops, or the hold buffers in line with them, take their new D inputs
 foreach role {write_pending hreadyout hresp} {
-  set d [[dict get $flops $role] findITerm D]
+  set d [dict get $entries $role]
   $d disconnect
   $d connect [dict get $signals ${role}_new]
 }
