@@ -1193,8 +1193,8 @@ and V1 to V3 (M1 for the via enclosures on the pins), and every other layer
 keeps its shapes: sign-off's ``[frozen]`` table holds V4 to M9 and the pad
 layer to the base. No antenna repair and no refill follows: the fill cells are
 placed cells and stay. The new logic is on ``hclk``, whose AHB inputs have
-1.25 ns of the 2.5 ns period, and the base layout has 770 to 860 ps of setup
-slack at the three D pins at SS and 18 to 28 ps of hold at FF; the run record
-gives both before and after. The D input of the scan flop is the true next
+1.25 ns of the 2.5 ns period, and release 1.2's base layout has 690 to 870
+ps of setup slack at the three D pins at SS and 26 to 32 ps of hold at FF
+(``make eco-endpoints``); the run record gives both before and after. The D input of the scan flop is the true next
 state, so the gating has the polarity given above, and sign-off's
 equivalence checks prove the result.

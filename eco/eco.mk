@@ -38,3 +38,30 @@ eco-bench-base: eco-sources
 	  first=$$(grep -m 1 '^ERROR' build/eco_bench_base/$$run.log) && grep -E '$(ECO_ERROR_CHECK)' <<< "$$first" || \
 	    { echo "eco-bench-base: $$run failed first on another check: $$first"; exit 1; }; \
 	done
+
+# slack at the three changed D inputs, on the sign-off runs of the base and the
+# ECO'd top: setup at SS and hold at FF, one corner a session
+ECO_ENDPOINTS := $(ECO)/endpoints
+ECO_ENDPOINT_RUNS := base:mussel_top eco:mussel_top_eco
+ECO_ENDPOINT_LIBS_setup = $(call view_cells,slow) $(VIEW_MACRO_LIBS) $(call view_top_partition,slow)
+ECO_ENDPOINT_LIBS_hold = $(call view_cells,fast) $(VIEW_MACRO_LIBS) $(call view_top_partition,fast)
+
+.PHONY: eco-endpoints
+eco-endpoints:
+	rm -rf $(ECO_ENDPOINTS) && mkdir -p $(ECO_ENDPOINTS)
+	for pair in $(ECO_ENDPOINT_RUNS); do label=$${pair%%:*}; run=$(SIGNOFF_OUT)/$${pair#*:}; \
+	  for check in setup hold; do \
+	    if [ $$check = setup ]; then code=SS; libs="$(ECO_ENDPOINT_LIBS_setup)"; \
+	    else code=FF; libs="$(ECO_ENDPOINT_LIBS_hold)"; fi; \
+	    test -s $$run/layout/final.odb -a -s $$run/parasitics/$$code.spef || \
+	      { echo "eco-endpoints: FAIL, no database or $$code parasitics in $$run"; exit 1; }; \
+	    ECO_LIBS="$$libs" ECO_ODB=$$run/layout/final.odb ECO_SPEF=$$run/parasitics/$$code.spef ECO_ROOT=$(CURDIR) \
+	      ECO_CHECK=$$check ECO_LABEL=$$label openroad -threads 1 -no_init -exit scripts/eco_endpoints.tcl \
+	      > $(ECO_ENDPOINTS)/$${label}_$$check.log 2>&1 || \
+	      { tail -3 $(ECO_ENDPOINTS)/$${label}_$$check.log; echo "eco-endpoints: FAIL, $$label $$check"; exit 1; }; \
+	    test $$(grep -c '^eco-endpoints	' $(ECO_ENDPOINTS)/$${label}_$$check.log) -eq 3 || \
+	      { echo "eco-endpoints: FAIL, $$label $$check did not give three endpoints"; exit 1; }; \
+	    grep '^eco-endpoints	' $(ECO_ENDPOINTS)/$${label}_$$check.log >> $(ECO_ENDPOINTS)/slack.tsv; \
+	  done; \
+	done
+	cat $(ECO_ENDPOINTS)/slack.tsv
