@@ -11,7 +11,9 @@ change after the first sign-off of the top (``runs/`` 09), the fifth the
 review of the clock tree and scan order change (``runs/`` 11), the sixth
 the review of the top's clock entry (``runs/`` 14), and the seventh the review
 of the spare cells and the metal-only ECO (``runs/`` 16 and 17), with two
-faults that the first layout with spares showed (rows 75 and 76).
+faults that the first layout with spares showed (rows 75 and 76). Rows 77 to
+82 hold the faults that sign-off's ``frozen`` check found in the ECO and the
+review of the change that mended them.
 
 In the last column, a name in code type such as ``mixed`` is a run of the
 top-level testbench, started as ``+test=mixed``. Sign-off checks are named as
@@ -360,18 +362,22 @@ floorplan check are the project's own scripts.
 | 58  | High     | The ECO first took each AHB signal from the    | Each signal is taken past the input      | ``make eco-endpoints``,  |
 |     |          | net that the port's input buffer drives. Four  | buffer and every hold buffer in line     | sign-off ``slack`` on    |
 |     |          | of those ports have hold buffers after it, and | with it, where the register block's      | ``mussel_top_eco``,      |
-|     |          | hold buffers drive the three flops' D nets, so | logic reads it, and the new gates stand  | runs/17                  |
-|     |          | the shortest new path (hwrite, NAND2, NOR2,    | between the flops' hold buffers and      |                          |
-|     |          | OR2, hresp D) would have skipped the hold      | their D pins. The hold slack at the      |                          |
-|     |          | delay that the old paths needed at FF.         | three D pins is reported before and      |                          |
-|     |          |                                                | after.                                   |                          |
+|     |          | hold buffers drive the three flops' D nets, so | logic reads it. A flop's old D signal is | runs/17                  |
+|     |          | the shortest new path (hwrite, NAND2, NOR2,    | taken at the first net back along its    |                          |
+|     |          | OR2, hresp D) would have skipped the hold      | hold buffers that lies within M1 to M4,  |                          |
+|     |          | delay that the old paths needed at FF.         | so hold buffers after that point stay    |                          |
+|     |          |                                                | behind the new gate (write_pending's     |                          |
+|     |          |                                                | last one). hresetn's hold buffer is on a |                          |
+|     |          |                                                | side branch, so its new path skips it.   |                          |
+|     |          |                                                | The hold slack at the three D pins is    |                          |
+|     |          |                                                | reported before and after.               |                          |
 +-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
-| 59  | High     | Routing a tapped net again changes every layer | On the base layout every tapped net and  | sign-off ``frozen`` on   |
-|     |          | it ran on. A tapped net on M5 or above would   | old D net runs on M2 to M4. The ECO      | ``mussel_top_eco``       |
-|     |          | change masks that the ECO keeps.               | routes on M2 to M4 only, and             |                          |
-|     |          |                                                | ``[frozen]`` holds every layer from V4   |                          |
-|     |          |                                                | up, so only M1 to M4 and V1 to V3 may    |                          |
-|     |          |                                                | change.                                  |                          |
+| 59  | High     | Routing a tapped net again changes every layer | The ECO routes on M2 to M4 only, stops   | sign-off ``frozen`` on   |
+|     |          | it ran on. A tapped net on M5 or above would   | if a net that it must reroute runs       | ``mussel_top_eco``,      |
+|     |          | change masks that the ECO keeps.               | higher (FLW 979), and ``[frozen]`` holds | runs/17                  |
+|     |          |                                                | V0 and every layer from V4 up. On        |                          |
+|     |          |                                                | release 1.2's base, write_pending's D    |                          |
+|     |          |                                                | net ran on M5; row 77 gives the fix.     |                          |
 +-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
 | 60  | High     | The reach *D* counted only wire, both legs on  | *D* is derived with x1 legs both ways at | doc/plan.rst, Spare      |
 |     |          | x2 spares: at 50 um a fix with an x1 outbound  | the weakest spare output (``NAND2x1``,   | cells; the floorplan     |
@@ -472,4 +478,35 @@ floorplan check are the project's own scripts.
 |     |          |                                                | put some 600 slew buffers around the     |                          |
 |     |          |                                                | crossing and the top's drop to 1.85%     |                          |
 |     |          |                                                | (limit 1.6%), and was withdrawn.         |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 77  | High     | On release 1.2's base layout write_pending's D | A flop's old D signal is taken at the    | sign-off ``frozen`` and  |
+|     |          | net (hold8949 to D) ran on M5. Routing it      | first net back along the hold buffers in | ``equiv`` on             |
+|     |          | again on M2 to M4 removed a V4 via and an M5   | line with its D pin whose wires lie      | ``mussel_top_eco``,      |
+|     |          | segment, and sign-off's ``frozen`` failed on   | within the ECO's layers: write_pending's | runs/17                  |
+|     |          | V4 and M5.                                     | gate drives hold8949's input, and the M5 |                          |
+|     |          |                                                | net keeps its wires.                     |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 78  | Medium   | ``[frozen]`` listed M1 to M4 and V1 to V3, the | The table lists the layers held to the   | sign-off ``frozen`` on   |
+|     |          | layers the ECO may change, while sign-off      | base, V0 and V4 to the pad layer, and    | ``mussel_top_eco``,      |
+|     |          | holds the listed layers to the base; the check | its reason names the layers that the ECO | runs/17                  |
+|     |          | failed on the ECO's own vias.                  | may change.                              |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 79  | Low      | The layer check covered the port signals and   | Every rerouted net is checked before any | ECO stage with the check |
+|     |          | old D signals but not the two tie nets, which  | wire is removed (FLW 979).               | narrowed to M3, runs/17  |
+|     |          | are rerouted too.                              |                                          |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 80  | Low      | The walk back along the hold buffers trusted   | Only a BUF master driving from Y with an | sign-off ``equiv`` and   |
+|     |          | the name hold*: an inverting cell so named     | input A on a net is walked through; a D  | ``rtl`` on               |
+|     |          | would flip the polarity, and a missing net     | input without a net stops with FLW 980,  | ``mussel_top_eco``; ECO  |
+|     |          | gave a bare Tcl error.                         | and a D input that reaches no net within | stage with top layer M3, |
+|     |          |                                                | the layers with FLW 977.                 | runs/17                  |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 81  | Low      | The ECO's layer range stood in three places    | ``METAL_ECO_TOP_LAYER`` in the top's     | sign-off ``frozen`` on   |
+|     |          | (two scripts and ``[frozen]``), checked        | configuration sets the router's top      | ``mussel_top_eco``       |
+|     |          | against each other only at sign-off.           | layer and the script's check;            |                          |
+|     |          |                                                | ``[frozen]`` holds the layers above it.  |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 82  | Low      | The goal ``nets_rerouted`` counts nets: a      | The run record compares the nets whose   | runs/17                  |
+|     |          | listed net swapped for an unlisted one would   | wires changed with the ECO's net list.   |                          |
+|     |          | pass at 26.                                    |                                          |                          |
 +-----+----------+------------------------------------------------+------------------------------------------+--------------------------+

@@ -106,6 +106,10 @@ export SLEW_MARGIN = 10
 # SS, row 23), so the ECO repairs slew with a wider margin.
 export ECO_SLEW_MARGIN = 25
 
+# the metal-only ECO's highest routing layer; sign-off's [frozen] table
+# holds every layer above it
+export METAL_ECO_TOP_LAYER = M4
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -48,10 +48,10 @@ foreach net [$block getNets] {
 }
 utl::info FLW 968 "$held nets held as special wires, [llength $routed] to route"
 
-# the ECO's masks are M1 to M4 and V1 to V3
-set_routing_layers -signal M2-M4
+# the ECO's masks are M1 up to its top layer and the vias between
+set_routing_layers -signal M2-$::env(METAL_ECO_TOP_LAYER)
 global_route -verbose
-detailed_route -bottom_routing_layer M2 -top_routing_layer M4 \
+detailed_route -bottom_routing_layer M2 -top_routing_layer $::env(METAL_ECO_TOP_LAYER) \
   -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
 
 foreach name $routed {

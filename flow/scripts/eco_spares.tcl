@@ -54,7 +54,12 @@ foreach {name port} {hresetn hresetn hsel ahb_hsel hready ahb_hready htrans1 ahb
 }
 
 # the layers that the ECO may change; sign-off's [frozen] table holds the rest
-set eco_layers {M1 M2 M3 M4}
+set eco_layers {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] ne "ROUTING"} continue
+  lappend eco_layers [$layer getName]
+  if {[$layer getName] eq $::env(METAL_ECO_TOP_LAYER)} break
+}
 proc wire_layers {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
@@ -82,12 +87,15 @@ proc within_eco_layers {net} {
 
 # each flop's old D signal is taken where its wires lie on the ECO's layers:
 # from the D pin back along the hold buffers in line with it, the first net
-# routed within M1 to M4. The new gate drives that net's load pin, so a net
-# that the router had taken above M4 keeps its wires, and the hold buffers
+# routed within the ECO's layers. The new gate drives that net's load pin, so a net
+# that the router had taken higher keeps its wires, and the hold buffers
 # after the gate keep their delay.
 set entries [dict create]
 foreach role {write_pending hreadyout hresp} {
   set pin [[dict get $flops $role] findITerm D]
+  if {[$pin getNet] eq "NULL"} {
+    utl::error FLW 980 "the D input of $role has no net"
+  }
   while {![within_eco_layers [$pin getNet]]} {
     set net [$pin getNet]
     set driver NULL
@@ -99,7 +107,9 @@ foreach role {write_pending hreadyout hresp} {
         set driver $iterm
       }
     }
-    if {$driver eq "NULL" || [llength $loads] != 1 || ![string match hold* [[$driver getInst] getName]]} {
+    if {$driver eq "NULL" || [llength $loads] != 1 || ![string match hold* [[$driver getInst] getName]]
+        || ![string match {BUF*} [[[$driver getInst] getMaster] getName]] || [[$driver getMTerm] getName] ne "Y"
+        || [[$driver getInst] findITerm A] eq "NULL" || [[[$driver getInst] findITerm A] getNet] eq "NULL"} {
       utl::error FLW 977 "the D input of $role reaches no net within [join $::eco_layers {, }] through hold buffers;\
         [$net getName] runs on [join [wire_layers $net] {, }]"
     }
@@ -108,11 +118,6 @@ foreach role {write_pending hreadyout hresp} {
   dict set entries $role $pin
   dict set signals ${role}_old [$pin getNet]
   utl::info FLW 978 "$role: old D signal [[$pin getNet] getName] at [[$pin getInst] getName]/[[$pin getMTerm] getName]"
-}
-foreach {name net} $signals {
-  if {![within_eco_layers $net]} {
-    utl::error FLW 979 "$name: [$net getName] runs on [join [wire_layers $net] {, }], beyond the ECO's layers"
-  }
 }
 
 # the change: e is a write to register index 5 to 9 taken while hresetn is
@@ -202,6 +207,11 @@ foreach inst $used {
 }
 foreach net [dict values $ties] {
   $net setDoNotTouch 1
+}
+foreach net [dict values $touched] {
+  if {![within_eco_layers $net]} {
+    utl::error FLW 979 "[$net getName] runs on [join [wire_layers $net] {, }], beyond the ECO's layers"
+  }
 }
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} {
