@@ -39,8 +39,9 @@ eco-bench-base: eco-sources
 	    { echo "eco-bench-base: $$run failed first on another check: $$first"; exit 1; }; \
 	done
 
-# slack at the three changed D inputs, on the sign-off runs of the base and the
-# ECO'd top: setup at SS and hold at FF, one corner a session
+# the nets that changed are the ECO's list, then the slack at the three changed
+# D inputs, on the sign-off runs of the base and the ECO'd top: setup at SS and
+# hold at FF, one corner a session
 ECO_ENDPOINTS := $(ECO)/endpoints
 ECO_ENDPOINT_RUNS := base:mussel_top eco:mussel_top_eco
 ECO_ENDPOINT_LIBS_setup = $(call view_cells,slow) $(VIEW_MACRO_LIBS) $(call view_top_partition,slow)
@@ -49,6 +50,8 @@ ECO_ENDPOINT_LIBS_hold = $(call view_cells,fast) $(VIEW_MACRO_LIBS) $(call view_
 .PHONY: eco-endpoints
 eco-endpoints:
 	rm -rf $(ECO_ENDPOINTS) && mkdir -p $(ECO_ENDPOINTS)
+	python3 scripts/eco_changed_nets.py $(LAYOUT_BUILD)/mussel_top/final/6_final.def \
+	  $(LAYOUT_BUILD)/mussel_top_eco/final/6_final.def $(ECO_RESULTS)/eco_nets.txt
 	for pair in $(ECO_ENDPOINT_RUNS); do label=$${pair%%:*}; run=$(SIGNOFF_OUT)/$${pair#*:}; \
 	  for check in setup hold; do \
 	    if [ $$check = setup ]; then code=SS; libs="$(ECO_ENDPOINT_LIBS_setup)"; \
