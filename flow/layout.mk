@@ -185,7 +185,7 @@ top-final: $(LAYOUT_BUILD)/mussel_top/final/6_final.def $(LAYOUT_BUILD)/mussel_t
 .PHONY: clock-entry
 clock-entry: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def
 	python3 $(LAYOUT_HOME)/scripts/clock_trunk.py --def $(TOP_RESULTS)/6_final.def --spef $(TOP_RESULTS)/6_final.spef \
-	  --rule clk_trunk M7 0.95 4.0 clk clk_trunk hclk
+	  --rule clk_trunk M7 0.95 4.0 --pin-wire hclk 2.0 clk clk_trunk hclk
 	set -o pipefail; $(call layout_flow,mussel_top) run RUN_SCRIPT=$(LAYOUT_HOME)/scripts/clock_entry.tcl \
 	  RUN_LOG_NAME_STEM=clock_entry | grep '^clock-entry'
 

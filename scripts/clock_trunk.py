@@ -101,10 +101,12 @@ def main():
     parser.add_argument('--rule', nargs=4, action='append', default=[],
                         metavar=('NET', 'LAYER', 'SHARE', 'OHM_PER_UM'),
                         help='fail unless SHARE of the net lies on LAYER at no more than OHM_PER_UM')
+    parser.add_argument('--pin-wire', nargs=2, action='append', default=[], metavar=('NET', 'MAX_UM'),
+                        help='fail unless the net joins two pins over at most MAX_UM of wire')
     parser.add_argument('nets', nargs='+')
     args = parser.parse_args()
 
-    names = set(args.nets) | {rule[0] for rule in args.rule}
+    names = set(args.nets) | {rule[0] for rule in args.rule} | {rule[0] for rule in args.pin_wire}
     parasitics = spef_nets(args.spef, names)
     wires = def_wires(args.layout, names)
     status = 0
@@ -137,6 +139,19 @@ def main():
             status = 1
         else:
             print(f'clock-trunk: {name} keeps its rule, {on_layer:.0%} on {layer} at {per_um:.2f} ohm/um')
+    # a clock pin that drives its entry buffer alone
+    for name, limit in args.pin_wire:
+        length = sum(wires.get(name, {}).values())
+        pins = parasitics.get(name, {}).get('pins')
+        if name not in parasitics or length == 0:
+            print(f'clock-trunk: FAIL, {name} has no wires or no parasitics', file=sys.stderr)
+            status = 1
+        elif pins != 2 or length > float(limit):
+            print(f'clock-trunk: FAIL, {name} joins {pins} pins over {length:.1f} um (rule: 2 pins, at most {limit} um)',
+                  file=sys.stderr)
+            status = 1
+        else:
+            print(f'clock-trunk: {name} keeps its rule, 2 pins over {length:.1f} um')
     return status
 
 
