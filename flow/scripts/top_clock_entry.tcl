@@ -6,7 +6,7 @@
 # choice. the tree builder, given a root cell at the crossing as its source,
 # spread the top's registers over 85 ps (43 ps from the pin), so the tree is
 # built from the pin and the entry goes in ahead of its root, which every
-# register shares. hclk gets an entry buffer too
+# register shares
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_top [expr {[[$block getCoreArea] yMax] / double($dbu)}]
@@ -36,18 +36,9 @@ if {[llength $roots] != 1} {
 set root [lindex $roots 0]
 $root rename clk_root
 
-# hclk gets an entry buffer at its pin as well: the tree builder may hang
-# several buffers on the pin net, some far from the pin, which the chip would
-# see as wire behind a Liberty pin
-set hclk_port [$block findBTerm hclk]
-set hclk_box [$hclk_port getBBox]
-set hclk_x [expr {([$hclk_box xMin] + [$hclk_box xMax]) / 2.0 / $dbu}]
-set hclk_entry [insert_clock_cell $block hclk $::env(CLOCK_ENTRY_CELL) [list $hclk_x [expr {$core_top - $row_height}]] \
-  hclk_entry]
-
 # the channel is the pass-through's fence from edge to edge, so the entry
 # joins that fence to stand at the pin
-foreach inst [list $entry $root $hclk_entry] {
+foreach inst [list $entry $root] {
   lassign [$inst getLocation] x y
   set fence ""
   foreach region [$block getRegions] {
