@@ -13,7 +13,9 @@ the review of the top's clock entry (``runs/`` 14), and the seventh the review
 of the spare cells and the metal-only ECO (``runs/`` 16 and 17), with two
 faults that the first layout with spares showed (rows 75 and 76). Rows 77 to
 82 hold the faults that sign-off's ``frozen`` check found in the ECO and the
-review of the change that mended them.
+review of the change that mended them, and rows 83 to 89 the faults that the
+release rehearsal found in the top's clock entry (``runs/`` 18) and the review
+of the fixes tried; both faults are open.
 
 In the last column, a name in code type such as ``mixed`` is a run of the
 top-level testbench, started as ``+test=mixed``. Sign-off checks are named as
@@ -509,4 +511,41 @@ floorplan check are the project's own scripts.
 | 82  | Low      | The goal ``nets_rerouted`` counts nets: a      | The run record compares the nets whose   | runs/17                  |
 |     |          | listed net swapped for an unlisted one would   | wires changed with the ECO's net list.   |                          |
 |     |          | pass at 26.                                    |                                          |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 83  | High     | In the layout with spares the tree builder put | Open. Moving the root within its row to  | ``make clock-entry``,    |
+|     |          | ``clk_root`` 5 um west of the trunk; the trunk | stand under the trunk after the tree     | sign-off ``ir``, runs/18 |
+|     |          | jogged 7.4 um on M6 and read 4.18 ohm/um, and  | (row 33) put slew buffers at the         |                          |
+|     |          | ``make clock-entry`` failed its 4.0 ohm/um     | crossing, and sign-off's drop rose to    |                          |
+|     |          | rule.                                          | 1.626% at ``load_slew8492`` (limit       |                          |
+|     |          |                                                | 1.6%); the move was withdrawn.           |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 84  | High     | The builder hung seven ``hclk`` buffers on the | Open. An entry buffer at the ``hclk``    | ``make view-check``,     |
+|     |          | ``hclk`` pin net, one 128 um south (141 um,    | pin made the pin net 0.7 um long (row    | ``make clock-entry``,    |
+|     |          | 2.3 kOhm); the top's views lay 5.6 to 6.8 ps   | 33), but the layout with it alone (row   | runs/18                  |
+|     |          | from sign-off at the ``ahb_`` ports.           | 34) left 55 routing markers in the east  |                          |
+|     |          |                                                | band at the ECO stage, and it was        |                          |
+|     |          |                                                | withdrawn.                               |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 85  | Medium   | The moved root stayed movable: the             | Withdrawn with the move (row 83).        | ``make clock-entry``     |
+|     |          | legalization after the tree could push it off  |                                          |                          |
+|     |          | the trunk again where the crossing's rows are  |                                          |                          |
+|     |          | full.                                          |                                          |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 86  | Medium   | ``make clock-entry`` had no rule for ``hclk``: | The ``hclk`` pin net must join two pins  | ``make clock-entry``,    |
+|     |          | a 141 um pin wire passed.                      | over at most 2 um; the rule fails on row | runs/18                  |
+|     |          |                                                | 30's layout (8 pins, 140.7 um) and       |                          |
+|     |          |                                                | passed on row 33's (0.7 um).             |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 87  | Low      | Behind an ``hclk`` entry, the tree still runs  | Withdrawn with the entry (row 84);       | –                        |
+|     |          | 139 um to the west band's reset synchronizer   | fencing the synchronizer into the        |                          |
+|     |          | flops, 2.4 kOhm and 59 ps of slew at SS.       | register band would shorten it in a      |                          |
+|     |          |                                                | later layout.                            |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 88  | Low      | An ``hclk`` entry stands at the pin, and the   | Withdrawn with the entry (row 84).       | –                        |
+|     |          | register band's fence covers x = 0.1 to 14.1   |                                          |                          |
+|     |          | um only; a pin further east would put the      |                                          |                          |
+|     |          | entry outside the fence.                       |                                          |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 89  | Low      | The root's move assumed a 0.054 um site grid   | Withdrawn with the move (row 83).        | –                        |
+|     |          | from x = 0.                                    |                                          |                          |
 +-----+----------+------------------------------------------------+------------------------------------------+--------------------------+

@@ -412,7 +412,8 @@ at 0.16 um width, to the tree's root buffer ``clk_root`` at the centre crossing.
 The pin therefore loads the chip's driver with one cell input. The trunk is
 dont_touch in the layout database, which the netlist does not carry, so
 ``clk_entry``, ``clk_trunk`` and ``clk_root`` must be kept as they are in any
-chip-level repair. ``hclk`` drives its tree's root over 6 um of wire.
+chip-level repair. In release 1.1 ``hclk`` drives its tree's root over 6 um
+of wire.
 
 Each level has its own clock trees, and the chip's registers on port paths are
 balanced to the level's insertion delay. The table gives the mean clock arrival
@@ -982,7 +983,8 @@ In the clean-checkout run of release 1.1 (run 15 in ``runs/``), every part
 passed at both levels. The top's ``clk`` pin now loads its driver with the
 entry buffer's input alone (2.3 fF at SS), and the trunk's resistance lies
 inside the model's arcs, so the top's views agree with sign-off as the
-partition's do. No extra uncertainty is needed on the top's ports.
+partition's do. From release 1.2 ``hclk`` has an entry buffer of the same
+cell at its pin as well. No extra uncertainty is needed on the top's ports.
 
 .. list-table:: Largest difference of a port group's worst slack, model minus sign-off (ps)
    :header-rows: 1

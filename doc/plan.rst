@@ -471,9 +471,21 @@ register shares the entry, so the tree's balance does not change. Built from a
 root cell placed at the crossing instead, the tree builder spread the top's
 registers over 85 ps (43 ps from the pin), which took flat hold to +0.66 ps.
 The partitions are clocked from one point, and the top's tree is balanced to
-their insertion delay as their timing views give it. ``hclk`` serves only the
-register block, and its pin wire is 6 um long (184 ohm, 0.7 fF), so it needs
-no entry buffer.
+their insertion delay as their timing views give it. The tree builder places
+the root. In the layout with spares it put the root 5 um west of the trunk,
+which jogged 7.4 um on M6 and read 4.18 ohm/um, over the trunk's rule of 4.0
+(``runs/`` 18). Moving the root under the trunk after the tree put slew
+buffers at the crossing and the top's drop to 1.63%, so that move was
+withdrawn; the trunk's rule is an open item.
+
+``hclk`` serves the register block and the link's reset synchronizer. In
+release 1.1 its pin drove one inverter 5 um away, so it had no entry buffer.
+In the layout with spares the tree builder hung seven buffers on the pin net,
+one of them 128 um south, and the top's views lay up to 6.8 ps from sign-off
+at the ``ahb_`` ports (``runs/`` 18). An entry buffer at the ``hclk`` pin
+mended the pin net, but that layout left 55 routing markers in the east band
+and was withdrawn; the ``hclk`` pin net is an open item, which ``make
+clock-entry`` reports.
 
 The partition's tree starts at its clock pin at the east end of the pin edge.
 The tree builder is bounded to 30 ps of skew, because unbounded it spends skew

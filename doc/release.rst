@@ -1,6 +1,92 @@
 Releases
 ========
 
+Release 1.2 (in preparation)
+----------------------------
+
+Release 1.2 is not yet made: no clean ``make release`` has passed for it.
+It will hold the RTL of
+releases 1.0 and 1.1 (frozen since commit 28cfa8d), spare cells in the base
+layers of both levels, and one functional change made as a metal-only ECO on
+the routed top: a write to a read-only register (``STATUS``,
+``FRAME_COUNT``, ``FAIL_COUNT``, ``FRAMING_COUNT``, ``ITER_COUNT``, offsets
+0x14 to 0x24) now gets the two-cycle ERROR response and has no effect. The
+top that release 1.2 hands over is the ECO'd layout; its base layout, like
+release 1.1, ignores such writes. The changes so far:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Effect (``runs/`` 16, 17 and 18)
+   * - Spare groups in both levels (``flow/scripts/spare_cells.tcl``):
+       17 groups of 15 cells in the partition, 48 groups of 14 at the top (no
+       flop there), every row point within 30 um of a group, none within
+       12 um of the top's centre crossing. FIRM, dont_touch, tied through
+       their own ``TIELOx1``, outputs open, out of the scan chains.
+     - 255 spares in each partition (0.9% of its cells) and 672 at the top;
+       1,692 in the block (1.3%). The partition's utilization is 49.3%.
+   * - The ECO's RTL and bench changes as patches (``eco/``), applied to a
+       copy by ``make eco-sources``; a new bench run ``ro_write``, whose
+       checks also run in ``config``.
+     - ``ro_write`` and ``config`` fail on the base RTL at the first ERROR
+       check and pass on the patched RTL (``make eco-bench-base``,
+       ``make eco-bench``).
+   * - The metal-only ECO (``make top-eco``): 12 spares connected on the
+       routed base top, 26 nets routed again on M2 to M4, every other net
+       held.
+     - No cell added, removed, resized or moved; 26 nets rerouted; every
+       layer from V4 up unchanged (sign-off ``frozen``).
+   * - Sign-off configuration ``mussel_top_eco`` with ``[frozen]`` and goals;
+       ``make signoff`` signs off the partition, the base top and the ECO'd
+       top; ``make handoff`` writes the top's views from the ECO'd layout.
+     - See below.
+
+A rehearsal of ``make release`` in the working tree (``runs/`` 18) found two
+faults of the top's clock entry in the layout with spares, where the tree
+builder placed the ``clk`` tree's root 5 um west of the trunk and hung seven
+``hclk`` buffers on the ``hclk`` pin net, one of them 128 um from the pin:
+
+* ``make clock-entry`` failed: the trunk jogged 7.4 um on M6 and read 4.18
+  ohm/um, over its rule of 4.0.
+* ``make view-check`` failed on the top's ``ahb_`` ports by 5.6 to 6.8 ps,
+  since a Liberty pin cannot give ``hclk``'s 141 um pin wire.
+
+Both are open. Moving ``clk_root`` under the trunk after the tree mended the
+trunk (3.65 ohm/um) but drew slew buffers to the crossing, where the drop rose
+to 1.626%, over the 1.6% limit; an entry buffer at the ``hclk`` pin mended its
+pin net, but with it alone the top's ECO stage left 55 routing markers in the
+east band. Both changes were withdrawn (``runs/`` 18, rows 33 and 34), and
+``make clock-entry`` now also holds the ``hclk`` pin net to two pins over at
+most 2 um. The top needs a layout that keeps both rules, then its sign-off and
+the release run.
+
+In the layout of row 30, release 1.2 gives away timing at the top for its
+spares. The top's global
+placement came out different around its 48 fixed groups, and the tree builder
+built a deeper ``clk`` tree (332 buffers against 250). Against release 1.1,
+the top's setup slack falls from +65.3 to +27.2 ps and flat setup from +62.7 to
++20.6 ps, on the same path from ``fb_ready`` into the fallback queue, and flat
+skew rises from 40.6, 50.5 and 55.2 ps to 81.3, 84.6 and 84.9 ps at SS, TT and
+FF, within the 100 ps target. The top's hold rises from +5.0 to +9.4 ps; flat
+hold is +3.2 ps (+3.6). The partition keeps its figures. ``runs/`` 16 gives
+the table and the cause.
+
+Listed weaknesses so far:
+
+* The flat skew of 81 to 85 ps leaves 15 ps of the 100 ps target, against 45
+  ps in release 1.1.
+* The top's groups carry no flop, so a top fix that needs one more register
+  bit is a base-layer change. A spare flop in each group doubled the top's
+  clock buffers and detailed routing failed (``runs/`` 16).
+* A partition spare can be used only in a new layout of the partition.
+* The figures of release 1.1 in ``runs/`` 15 were measured with an earlier
+  version of the sign-off command, whose power figure of the top counted the
+  partitions and whose drop of the top was higher on the same layout. The
+  before-and-after table of ``runs/`` 16 compares both releases with today's
+  version.
+* The limits of release 1.1 and 1.0 below still hold.
+
 Release 1.1
 -----------
 

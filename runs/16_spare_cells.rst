@@ -55,11 +55,13 @@ kept; the figures are those of their logs.
 Before and after
 ----------------
 
-Release 1.1 is run 27 (``runs/`` 15). Release 1.2's base layout is row 30,
-built in the working tree from commit 8bab9a7 with sign-off's timing, power,
-drop, DRC and LVS of the top (``signoff run --record``); the release run
-(row 32) rebuilt both layouts byte for byte and signed them off whole. Drop
-and power are estimates: the SRAMs are abstracts with typical views only.
+Release 1.1 is run 27 (``runs/`` 15), whose layouts were rebuilt from
+d6b7cba for this table; its drop and power were measured again on them with
+today's sign-off command (below). Release 1.2's base layout is row 30, built
+in the working tree and signed off with ``signoff run --record``; the release
+run (row 32) rebuilt both layouts byte for byte and signed them off whole.
+Drop and power are estimates: the SRAMs are abstracts with typical views
+only.
 
 .. list-table::
    :header-rows: 1
@@ -89,20 +91,29 @@ and power are estimates: the SRAMs are abstracts with typical views only.
      - 250 buffers, skew 47.6 ps by its count
      - 332 buffers, skew 96.7 ps by its count
    * - Drop of the workload, partition, VDD / VSS
-     - 0.254% / 0.283%
+     - 0.254% at ``clkbuf_3_0__f__04545_`` (39.26, 107.46) / 0.283% at
+       ``clkbuf_leaf_71_clk`` (22.41, 146.61)
      - 0.213% at ``clkbuf_leaf_26_clk`` (23.22, 147.42) / 0.337% at
        ``clkbuf_leaf_35_clk`` (83.43, 146.61)
    * - Drop of the workload, top, VDD / VSS
-     - 1.269% at (119.96, 317.52) / 1.181% at (134.22, 1.35)
+     - 1.129% at ``hold6824`` (119.80, 317.52) / 0.989% at ``hold8693``
+       (134.22, 1.35)
      - 1.126% at ``input347`` (136.27, 316.98) / 0.956% at ``output904``
        (133.79, 1.35)
    * - Drop of the limit-4 run, partition, VDD / VSS
      - 0.247% / 0.327%
      - 0.213% / 0.319%
    * - Drop of the limit-4 run, top, VDD / VSS
-     - 1.271% at (119.96, 317.52) / 1.187% at (134.22, 1.35)
+     - 1.131% at ``hold6824`` (119.80, 317.52) / 0.995% at ``hold8693``
+       (134.22, 1.35)
      - 1.169% at ``hold7471`` (251.56, 85.32) / 0.964% at ``output904``
        (133.79, 1.35)
+   * - Power of the workload, partition / top's own cells and SRAMs
+     - 24.65 / 25.53 mW
+     - 24.58 / 26.23 mW
+   * - Power of the limit-4 run, partition / top's own
+     - not rerun / 27.80 mW
+     - 23.65 / 28.67 mW
    * - DRC (sign-off ``drc`` and ``routing``), both levels
      - 0
      - 0
@@ -167,9 +178,14 @@ today's script, which adds the spare class):
      - 1,692
      - 127,829
 
-Rebuilt from d6b7cba in this session with an empty build folder, release
-1.1's final DEFs came out byte for byte those of its release run (MD5
-6ec465bd for the partition, 958dca8f for the top).
+Rebuilt from d6b7cba with an empty build folder, release 1.1's final DEFs
+came out byte for byte those of its release run (MD5 6ec465bd for the
+partition, 958dca8f for the top). On them, today's sign-off command gives the
+partition the drop and power that ``runs/`` 15 records (24.65 mW, 0.254% and
+0.283%). For the top it gives 25.53 mW, the top's own cells and SRAMs, where
+``runs/`` 15 recorded 124.12 mW with the partitions counted in, and a drop of
+1.129% and 0.989% where ``runs/`` 15 recorded 1.269% and 1.181%. The command's
+version changed between the two runs; the table compares like with like.
 
 What the spares gave away
 -------------------------
@@ -197,9 +213,19 @@ every slack is positive, but the top has 38 ps less setup slack than in
 release 1.1 and flat skew is 81 to 85 ps against 41 to 55 ps. This is listed
 in ``doc/release.rst``.
 
-The top's drop fell on both rails, and its worst VDD point moved from the
-channel's north mouth to the input buffers 16 um east of it.
+The top's drop is about that of release 1.1 on VDD and 0.03 points lower on
+VSS, and its worst VDD point moved from the channel's north mouth to the input
+buffers 16 um east of it.
 
 Sign-off's structure, crossings, equivalence and timing checks ran with the
 spares' tied inputs and open outputs at both levels and asked for no
 ``[[allow]]`` entry.
+
+After this record
+-----------------
+
+The rehearsal of ``make release`` on this layout failed ``make clock-entry``
+and ``make view-check`` on the top's clock entry: the tree builder put the
+``clk`` tree's root 5 um west of the trunk and hung seven buffers on the
+``hclk`` pin net (``runs/`` 18). The two fixes tried there were withdrawn, so
+the committed flow still builds this layout; both faults are open.

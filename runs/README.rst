@@ -290,6 +290,76 @@ figure that rests on the SRAM abstracts (typical view only) is an estimate.
      - 0
      - 1,644 and 2,345 hold buffers
      - `Release 1.1 <15_release_1_1.rst>`_
+   * - 28
+     - ``mussel_top``
+     - routed, a spare ``SDFHx1`` in each of 49 top groups, withdrawn
+     - –
+     - –
+     - –
+     - –
+     - about 4,000 (detailed routing failed)
+     - 552 ``clk`` tree buffers
+     - `Spare cells in both levels <16_spare_cells.rst>`_
+   * - 29
+     - ``mussel_top``
+     - routed, 48 groups without a flop, the tree's root moved to the crossing after the tree, withdrawn
+     - –
+     - –
+     - –
+     - –
+     - 0
+     - drop 1.846% (VDD), over 1.6%
+     - `Spare cells in both levels <16_spare_cells.rst>`_
+   * - 30
+     - both
+     - routed with spares (17 groups in the partition, 48 at the top), sign-off ``--record`` of the top
+     - +185.7 and +27.2 (sign-off), +20.6 flat
+     - 0
+     - +10.4 and +9.4 (FF), +3.2 flat
+     - –
+     - 0
+     - 1,431 and 2,466 hold buffers; 255 and 672 spares
+     - `Spare cells in both levels <16_spare_cells.rst>`_
+   * - 31
+     - ``mussel_top_eco``
+     - metal-only ECO on row 30's top: 12 spares, 26 nets rerouted on M2 to M4
+     - +27.2 (sign-off), +20.6 flat
+     - 0
+     - +9.4 (FF), +3.2 flat
+     - –
+     - 0
+     - no cell added, removed, resized or moved
+     - `Metal-only ECO at the top <17_metal_eco.rst>`_
+   * - 32
+     - all three
+     - rehearsal of ``make release`` on rows 30 and 31, and ``make release`` from a clean checkout of cc05b22, stopped: ``make clock-entry`` and ``make view-check`` failed on the top's tree
+     - as rows 30 and 31
+     - 0
+     - as rows 30 and 31
+     - –
+     - 0
+     - trunk 4.18 ohm/um; ``ahb_`` views 6.8 ps off
+     - `Release 1.2: rehearsal and first attempt <18_release_1_2_rehearsal.rst>`_
+   * - 33
+     - ``mussel_top``
+     - routed, the root moved under the trunk within its row and an entry buffer at the ``hclk`` pin; sign-off's timing and drop only; the root's move withdrawn
+     - +32.6 (sign-off)
+     - 0
+     - +9.1 (FF)
+     - –
+     - 0
+     - trunk 3.65 ohm/um; drop 1.626% (VDD), over 1.6%
+     - `Release 1.2: rehearsal and first attempt <18_release_1_2_rehearsal.rst>`_
+   * - 34
+     - ``mussel_top``
+     - the ``hclk`` entry buffer alone; withdrawn
+     - –
+     - 0
+     - –
+     - –
+     - 55 (ECO stage's detailed routing)
+     - stage stopped, RCX-0577
+     - `Release 1.2: rehearsal and first attempt <18_release_1_2_rehearsal.rst>`_
 
 Overflow and DRC are not measured before routing. Hold is repaired after the
 clock tree and again in the ECO stage. DRC is the router's count after the ECO
