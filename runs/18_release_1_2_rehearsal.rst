@@ -19,8 +19,8 @@ sign-off runs there used ``--record``, which cannot go with ``--release``.
        ``levels`` failed as above.
    * - ``signoff run`` ``mussel_core``
      - only ``parasitics``, ``power`` and ``ir`` were run there: 0.213% and
-       0.337%; its whole run on the same DEF passed in the previous working
-       tree.
+       0.337%; its whole run under the release bars on the same DEF passed in
+       the first attempt below.
    * - Limit-4 runs of all three
      - pass (``runs/`` 16 and 17)
    * - ``xcheck``, ``scan-check``, ``vt-check``, ``outline-check``
@@ -34,8 +34,8 @@ sign-off runs there used ``--record``, which cannot go with ``--release``.
    * - Flat timing, base and ECO'd top
      - pass: setup +20.6 ps, hold +3.2 ps, skew 81.3 to 84.9 ps
    * - ``make signoff-hotspots``, ``make eco-endpoints``
-     - pass (the second written in this session: ``make signoff`` named it
-       without a rule)
+     - pass (the second was written after ``make signoff`` was found to call
+       it without a rule)
    * - ``make cell-counts``
      - agrees with sign-off's ``placed_cells`` at both levels
    * - ``make clock-entry``
