@@ -84,6 +84,9 @@ export CLOCK_ENTRY_CELL = BUFx12f_ASAP7_75t_L
 # 40% more load on the entry buffer. The spacing of two M7 pitches keeps its
 # neighbours' coupling off the clock.
 export CLOCK_TRUNK_LAYER = M7
+# the layer of the trunk's jogs where the tree's root does not stand under the
+# pin (flow/scripts/top_clock_entry.tcl)
+export CLOCK_TRUNK_JOG_LAYER = M6
 export CLOCK_TRUNK_WIDTH = 0.16
 export CLOCK_TRUNK_SPACING = 0.128
 export POST_CTS_TCL = $(MUSSEL_HOME)/flow/scripts/top_clock_tree_post.tcl

@@ -20,6 +20,33 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# the signal nets named in a router's marker report; a source of another
+# kind is reported and left alone (sign-off's drc judges the result)
+proc marker_nets {report} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {![regexp {^\s*srcs:} $line]} continue
+    foreach source [lrange [split [string trim $line]] 1 end] {
+      if {$source eq ""} continue
+      if {![regexp {^net:(.+)$} $source -> name]} {
+        utl::warn FLW 982 "marker report $report: source '$source' is not a net and is left as it is"
+        continue
+      }
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        utl::warn FLW 983 "marker report $report: net $name is not in the design"
+        continue
+      }
+      if {[$net isSpecial]} continue
+      dict set nets $name $net
+    }
+  }
+  close $file
+  return [dict values $nets]
+}
+
 # one repair round on the extracted wires
 # setup is repaired in the same call, because the hold buffers of a port path
 # can push it past its setup budget
@@ -74,7 +101,30 @@ proc eco_round {round} {
   utl::info FLW 950 "ECO round $round: [dict size $touched] nets to route again"
   global_route -end_incremental
 
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  set report $::env(REPORTS_DIR)/5_3_eco_drc.rpt
+  detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
+  # markers left by the router: the signal nets they name lose their wires
+  # and are routed again on their guides, at most twice, each pass with a
+  # report of its own
+  for {set retry 1} {$retry <= 2} {incr retry} {
+    set marked [marker_nets $report]
+    if {[llength $marked] == 0} break
+    foreach net $marked {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    utl::info FLW 981 "ECO round $round: routing left markers on [llength $marked] signal nets; their wires are laid again"
+    set report $::env(REPORTS_DIR)/5_3_eco_drc_$round.$retry.rpt
+    detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
+  }
+  set file [open $report]
+  set markers [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  if {$markers > 0} {
+    utl::error FLW 984 "ECO round $round: routing left $markers markers ($report)"
+  }
   if {![design_is_routed]} {
     error "ECO left unrouted nets"
   }

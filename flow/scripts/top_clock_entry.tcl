@@ -6,7 +6,7 @@
 # choice. the tree builder, given a root cell at the crossing as its source,
 # spread the top's registers over 85 ps (43 ps from the pin), so the tree is
 # built from the pin and the entry goes in ahead of its root, which every
-# register shares
+# register shares. hclk gets an entry buffer too
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_top [expr {[[$block getCoreArea] yMax] / double($dbu)}]
@@ -36,20 +36,35 @@ if {[llength $roots] != 1} {
 set root [lindex $roots 0]
 $root rename clk_root
 
-# the channel is the pass-through's fence from edge to edge, so the entry
-# joins that fence to stand at the pin
-foreach inst [list $entry $root] {
+# hclk gets an entry buffer at its pin as well: the tree builder may hang
+# several buffers on the pin net, some far from the pin (seven, one 128 um
+# away, on the layout with spares), which the chip would see as wire behind a
+# Liberty pin
+set hclk_port [$block findBTerm hclk]
+set hclk_box [$hclk_port getBBox]
+set hclk_x [expr {([$hclk_box xMin] + [$hclk_box xMax]) / 2.0 / $dbu}]
+set hclk_entry [insert_clock_cell $block hclk $::env(CLOCK_ENTRY_CELL) [list $hclk_x [expr {$core_top - $row_height}]] \
+  hclk_entry]
+
+# each entry joins the fence at its pin (the pass-through channel for clk,
+# the register band for hclk), so that legalization keeps it there; an entry
+# that no fence holds whole stops the stage
+foreach inst [list $entry $root $hclk_entry] {
   lassign [$inst getLocation] x y
+  set cell [$inst getBBox]
   set fence ""
   foreach region [$block getRegions] {
     foreach box [$region getBoundaries] {
-      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      if {[$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax] &&
+          [$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax]} {
         set fence $region
       }
     }
   }
   if {$fence ne ""} {
     [lindex [$fence getGroups] 0] addInst $inst
+  } elseif {$inst ne $root} {
+    utl::error FLW 952 "[$inst getName] at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}]) um lies in no fence whole"
   }
   utl::info FLW 947 [format "%s (%s) at (%.3f, %.3f) um%s" [$inst getName] [[$inst getMaster] getName] \
     [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {$fence eq "" ? "" : " in fence [$fence getName]"}]]
@@ -58,6 +73,15 @@ foreach inst [list $entry $root] {
 # trunk wire
 # repair would buffer a wire this long, so the trunk is kept from it
 set_dont_touch [get_nets clk_trunk]
-create_ndr -name clock_trunk -width [list $::env(CLOCK_TRUNK_LAYER) $::env(CLOCK_TRUNK_WIDTH)] \
-  -spacing [list $::env(CLOCK_TRUNK_LAYER) $::env(CLOCK_TRUNK_SPACING)]
+# the root stands where the tree builder puts it, which need not be under the
+# pin: the trunk then steps across on the layer below in short jogs (7.4 um of
+# M6 for a root 6.7 um west, about 100 ohm at the least width), so the jogs
+# take the trunk's width as well
+set ndr_width {}
+set ndr_spacing {}
+foreach layer [list $::env(CLOCK_TRUNK_JOG_LAYER) $::env(CLOCK_TRUNK_LAYER)] {
+  lappend ndr_width $layer $::env(CLOCK_TRUNK_WIDTH)
+  lappend ndr_spacing $layer $::env(CLOCK_TRUNK_SPACING)
+}
+create_ndr -name clock_trunk -width $ndr_width -spacing $ndr_spacing
 assign_ndr -ndr clock_trunk -net clk_trunk
