@@ -85,6 +85,33 @@ proc within_eco_layers {net} {
   return 1
 }
 
+# a port signal routed beyond the ECO's layers is taken after one of the hold
+# buffers that it drives, the first by name whose output net lies within them.
+# The new gates then see the signal one buffer later, which only adds to their
+# hold
+foreach name [dict keys $signals] {
+  set net [dict get $signals $name]
+  if {[within_eco_layers $net]} continue
+  set taps {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match hold* [$inst getName]]
+        || ![string match {BUF*} [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && [within_eco_layers $output]} {
+      lappend taps [list [$inst getName] $output]
+    }
+  }
+  if {[llength $taps] == 0} {
+    utl::error FLW 986 "port signal $name: [$net getName] runs on [join [wire_layers $net] {, }] and drives no hold\
+      buffer whose output net lies within [join $::eco_layers {, }]"
+  }
+  lassign [lindex [lsort -index 0 $taps] 0] buffer output
+  dict set signals $name $output
+  utl::info FLW 987 "port signal $name: [$net getName] runs on [join [wire_layers $net] {, }], taken after $buffer on\
+    [$output getName]"
+}
+
 # each flop's old D signal is taken where its wires lie on the ECO's layers:
 # from the D pin back along the hold buffers in line with it, the first net
 # routed within the ECO's layers. The new gate drives that net's load pin, so a net

@@ -78,7 +78,12 @@ foreach inst $stack {
 # their cells need at FENCE_DENSITY, so that wide buses stay compact. the
 # register block has its own fence under its AHB pins, because its buses
 # dropping into the centred fence crowded the band's corner past what detailed
-# routing could clear. repair buffers join no fence
+# routing could clear. the pass-through's output registers have a fence of
+# their own over its outputs on the south edge, as tall as they need, and the
+# channel rows between it and the crossing are left free for the repeaters of
+# the 210 um wires from the stages. repair buffers join no fence, and with a
+# fence down the whole channel repair put some 950 of them at the crossing,
+# where the drop rose to 1.75%
 set sram_x [expr {$core_right - [[[lindex $stack 0] getMaster] getWidth] / double($dbu)}]
 set halo 1.0
 set bands [list \
@@ -88,17 +93,21 @@ set bands [list \
     [list $core_left [expr {$west_x - $halo}]] \
   east_band {u_drain_control.* u_reorder.* u_fallback_buffer.*} \
     [list [expr {$east_x + $partition_width + $halo}] [expr {$sram_x - $halo}]] \
+  pass_through_out {u_pass_through.out_*} \
+    [list [expr {$west_x + $partition_width + $halo}] [expr {$east_x - $halo}]] \
   pass_through {u_pass_through.*} \
     [list [expr {$west_x + $partition_width + $halo}] [expr {$east_x - $halo}]]]
 
+set fenced [dict create]
 foreach {name patterns columns} $bands {
   set members {}
   set area 0.0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "BLOCK"} continue
+    if {[[$inst getMaster] getType] eq "BLOCK" || [dict exists $fenced [$inst getName]]} continue
     foreach pattern $patterns {
       if {[string match $pattern [$inst getName]]} {
         lappend members $inst
+        dict set fenced [$inst getName] 1
         set area [expr {$area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / double($dbu) / $dbu}]
         break
       }
@@ -106,8 +115,14 @@ foreach {name patterns columns} $bands {
   }
 
   lassign $columns left right
+  if {[llength $members] == 0} {
+    utl::error FLW 925 "fence $name has no cells"
+  }
   if {$name eq "pass_through"} {
-    set boxes [list [list $left $north_y $right $core_top] [list $left $core_bottom $right [expr {$south_y + $partition_height}]]]
+    set boxes [list [list $left $north_y $right $core_top]]
+  } elseif {$name eq "pass_through_out"} {
+    set height [expr {$area / ($right - $left) / $::env(FENCE_DENSITY)}]
+    set boxes [list [list $left $core_bottom $right [expr {$core_bottom + $height}]]]
   } elseif {$name eq "register_band"} {
     set height [expr {$area / ($right - $left) / $::env(FENCE_DENSITY)}]
     set boxes [list [list $left [expr {$core_top - $height}] $right $core_top]]
