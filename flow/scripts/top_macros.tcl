@@ -81,9 +81,10 @@ foreach inst $stack {
 # routing could clear. the pass-through's output registers have a fence of
 # their own over its outputs on the south edge, as tall as they need, and the
 # channel rows between it and the crossing are left free for the repeaters of
-# the 210 um wires from the stages. repair buffers join no fence, and with a
-# fence down the whole channel repair put some 950 of them at the crossing,
-# where the drop rose to 1.75%
+# the 210 um wires from the stages. those wires start at inverters behind the
+# stage flops, which carry no unit name and join no fence, and so do the
+# repeaters that repair puts behind them; with a fence down the whole channel
+# repair put some 950 of them at the crossing, where the drop rose to 1.75%
 set sram_x [expr {$core_right - [[[lindex $stack 0] getMaster] getWidth] / double($dbu)}]
 set halo 1.0
 set bands [list \
