@@ -12,9 +12,9 @@ gds = "build/mussel_top_eco/final/6_final.gds"
 [frozen]
 start = "build/mussel_top/final/6_final.def"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-# the layers that must stay as in the base: the cells' contacts and all above M4
-layers = ["V0", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "the ECO may touch M1 to M4 and V1 to V3 only: it routes on M2 to M4, M1 takes the via enclosures on the spares' and flops' pins, and V1 to V3 join them; every layer above M4, the grid's straps and the partitions' pins among them, stays as in the base"
+# the layers that must stay as in the base: the cells' contacts and all above M5
+layers = ["V0", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "the ECO may touch M1 to M5 and V1 to V4 only: it routes on M2 to M5, because the base layout routes some of the nets it must change on M5 (hresp's D net on the release layout), M1 takes the via enclosures on the spares' and flops' pins, and V1 to V4 join them; every layer above M5 stays as in the base, and the rerouted nets are the only ones whose M5 shapes may change"
 
 [[goal]]
 figure = "cells_added"

@@ -111,7 +111,7 @@ export ECO_SLEW_MARGIN = 25
 
 # the metal-only ECO's highest routing layer; sign-off's [frozen] table
 # holds every layer above it
-export METAL_ECO_TOP_LAYER = M4
+export METAL_ECO_TOP_LAYER = M5
 
 # routing
 export MIN_ROUTING_LAYER = M2
