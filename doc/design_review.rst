@@ -15,7 +15,9 @@ faults that the first layout with spares showed (rows 75 and 76). Rows 77 to
 82 hold the faults that sign-off's ``frozen`` check found in the ECO and the
 review of the change that mended them, and rows 83 to 89 the faults that the
 release rehearsal found in the top's clock entry (``runs/`` 18) and the review
-of the fixes tried; both faults are open.
+of the fixes tried. Rows 90 to 97 hold the review of the fix that closed those
+two faults, and rows 98 to 119 the faults that sign-off found in the layouts
+that followed, with the review of their fixes (``runs/`` 19).
 
 In the last column, a name in code type such as ``mixed`` is a run of the
 top-level testbench, started as ``+test=mixed``. Sign-off checks are named as
@@ -512,23 +514,26 @@ floorplan check are the project's own scripts.
 |     |          | listed net swapped for an unlisted one would   | wires changed with the ECO's net list.   |                          |
 |     |          | pass at 26.                                    |                                          |                          |
 +-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
-| 83  | High     | In the layout with spares the tree builder put | Open. Moving the root within its row to  | ``make clock-entry``,    |
-|     |          | ``clk_root`` 5 um west of the trunk; the trunk | stand under the trunk after the tree     | sign-off ``ir``, runs/18 |
-|     |          | jogged 7.4 um on M6 and read 4.18 ohm/um, and  | (row 33) put slew buffers at the         |                          |
-|     |          | ``make clock-entry`` failed its 4.0 ohm/um     | crossing, and sign-off's drop rose to    |                          |
-|     |          | rule.                                          | 1.626% at ``load_slew8492`` (limit       |                          |
-|     |          |                                                | 1.6%); the move was withdrawn.           |                          |
+| 83  | High     | In the layout with spares the tree builder put | The trunk's non-default rule covers M6,  | ``make clock-entry``,    |
+|     |          | ``clk_root`` 5 um west of the trunk; the trunk | the layer of its jogs, at the same 0.16  | runs/19                  |
+|     |          | jogged 7.4 um on M6 and read 4.18 ohm/um, and  | um width and 0.128 um space; the trunk   |                          |
+|     |          | ``make clock-entry`` failed its 4.0 ohm/um     | read 3.55 ohm/um with 96% on M7 (row     |                          |
+|     |          | rule.                                          | 35). On row 39 the root stands under the |                          |
+|     |          |                                                | trunk and it reads 3.58 ohm/um with 99%  |                          |
+|     |          |                                                | on M7. Moving the root (row 33) put the  |                          |
+|     |          |                                                | drop at 1.626% and stays withdrawn.      |                          |
 +-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
-| 84  | High     | The builder hung seven ``hclk`` buffers on the | Open. An entry buffer at the ``hclk``    | ``make view-check``,     |
-|     |          | ``hclk`` pin net, one 128 um south (141 um,    | pin made the pin net 0.7 um long (row    | ``make clock-entry``,    |
-|     |          | 2.3 kOhm); the top's views lay 5.6 to 6.8 ps   | 33), but the layout with it alone (row   | runs/18                  |
-|     |          | from sign-off at the ``ahb_`` ports.           | 34) left 55 routing markers in the east  |                          |
-|     |          |                                                | band at the ECO stage, and it was        |                          |
-|     |          |                                                | withdrawn.                               |                          |
+| 84  | High     | The builder hung seven ``hclk`` buffers on the | An entry buffer ``hclk_entry`` (BUFx12f) | ``make clock-entry``,    |
+|     |          | ``hclk`` pin net, one 128 um south (141 um,    | at the ``hclk`` pin, in the register     | ``make view-check``,     |
+|     |          | 2.3 kOhm); the top's views lay 5.6 to 6.8 ps   | band's fence, drives what the pin drove: | runs/19                  |
+|     |          | from sign-off at the ``ahb_`` ports.           | the pin net is 0.7 um with two pins (row |                          |
+|     |          |                                                | 35). Row 34's markers did not recur; a   |                          |
+|     |          |                                                | stage that leaves markers now stops (row |                          |
+|     |          |                                                | 91).                                     |                          |
 +-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
-| 85  | Medium   | The moved root stayed movable: the             | Withdrawn with the move (row 83).        | ``make clock-entry``     |
-|     |          | legalization after the tree could push it off  |                                          |                          |
-|     |          | the trunk again where the crossing's rows are  |                                          |                          |
+| 85  | Medium   | The moved root stayed movable: the             | Withdrawn with the move (row 83). The    | ``make clock-entry``     |
+|     |          | legalization after the tree could push it off  | root is not moved; the trunk's rule      |                          |
+|     |          | the trunk again where the crossing's rows are  | covers the jogs instead.                 |                          |
 |     |          | full.                                          |                                          |                          |
 +-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
 | 86  | Medium   | ``make clock-entry`` had no rule for ``hclk``: | The ``hclk`` pin net must join two pins  | ``make clock-entry``,    |
@@ -536,16 +541,214 @@ floorplan check are the project's own scripts.
 |     |          |                                                | 30's layout (8 pins, 140.7 um) and       |                          |
 |     |          |                                                | passed on row 33's (0.7 um).             |                          |
 +-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
-| 87  | Low      | Behind an ``hclk`` entry, the tree still runs  | Withdrawn with the entry (row 84);       | –                        |
-|     |          | 139 um to the west band's reset synchronizer   | fencing the synchronizer into the        |                          |
-|     |          | flops, 2.4 kOhm and 59 ps of slew at SS.       | register band would shorten it in a      |                          |
-|     |          |                                                | later layout.                            |                          |
+| 87  | Low      | Behind an ``hclk`` entry, the tree still runs  | Listed, not changed. The branch lies     | sign-off ``electrical``, |
+|     |          | 139 um to the west band's reset synchronizer   | behind the entry, inside the top's       | ``make view-check``      |
+|     |          | flops, 2.4 kOhm and 59 ps of slew at SS.       | views, and sign-off's electrical and     |                          |
+|     |          |                                                | slack checks pass on it. Fencing the     |                          |
+|     |          |                                                | synchronizer into the register band is   |                          |
+|     |          |                                                | left for a later layout.                 |                          |
 +-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
-| 88  | Low      | An ``hclk`` entry stands at the pin, and the   | Withdrawn with the entry (row 84).       | –                        |
-|     |          | register band's fence covers x = 0.1 to 14.1   |                                          |                          |
-|     |          | um only; a pin further east would put the      |                                          |                          |
-|     |          | entry outside the fence.                       |                                          |                          |
+| 88  | Low      | An ``hclk`` entry stands at the pin, and the   | An entry that no fence holds whole stops | tree stage, runs/19      |
+|     |          | register band's fence covers x = 0.1 to 14.1   | the tree stage (FLW 952), tested on the  |                          |
+|     |          | um only; a pin further east would put the      | cell's outline, not its corner. Seen to  |                          |
+|     |          | entry outside the fence.                       | fail with the entry moved 4 um east,     |                          |
+|     |          |                                                | across the band's edge (runs/19).        |                          |
 +-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
 | 89  | Low      | The root's move assumed a 0.054 um site grid   | Withdrawn with the move (row 83).        | –                        |
 |     |          | from x = 0.                                    |                                          |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| **Review of the clock-entry fix of release 1.2**                                                                                      |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 90  | High     | The ECO stage's second routing pass lays the   | Listed. The second pass is kept for      | ECO stage, runs/19       |
+|     |          | same nets on the same guides. In row 34 the    | markers that it can clear, and a stage   |                          |
+|     |          | router reported more nets than tracks in the 1 | that still has markers stops (row 91).   |                          |
+|     |          | um gap between the east partitions and the     | Widening that gap is a floorplan change, |                          |
+|     |          | east band's fence (238.8 to 239.8 um), where a | left for a later layout. Row 35 routed   |                          |
+|     |          | second pass gains nothing.                     | clean in one pass, so the second pass    |                          |
+|     |          |                                                | did not run there.                       |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 91  | Medium   | Markers left after the second pass went on     | Each pass writes a report of its own,    | ECO stage, runs/19       |
+|     |          | silently: only shorts stop extraction, and     | and markers left in the last one stop    |                          |
+|     |          | each pass overwrote the report.                | the stage (FLW 984). The count read 24   |                          |
+|     |          |                                                | on row 34's report and 0 on row 35's.    |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 92  | High     | The trunk keeps its rule by 1.3 points of M7   | Listed. The rule stays as it is, and     | ``make clock-entry``     |
+|     |          | share (96.3%, 5.8 um of M6). A root some 2 um  | ``make clock-entry`` fails such a        |                          |
+|     |          | further west fails the share, however wide the | layout. The root's place is the tree     |                          |
+|     |          | jog.                                           | builder's, and the release's layouts are |                          |
+|     |          |                                                | deterministic.                           |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 93  | Medium   | A wide M6 jog blocks seven M6 tracks, and next | None needed on row 35: the jog is one    | sign-off ``drc``,        |
+|     |          | to pin stacks the router may taper it to the   | 5.8 um M6 segment near the pin at the    | runs/19                  |
+|     |          | least width.                                   | rule's width, with no taper on M6, and   |                          |
+|     |          |                                                | the router left no marker. Sign-off's    |                          |
+|     |          |                                                | drc judges the base and the ECO'd top.   |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 94  | Medium   | No view check had been run with the ``hclk``   | ``make view-check`` ran on row 35's      | ``make view-check``      |
+|     |          | entry, so it was not shown that it closes the  | hand-off in the rehearsal (runs/19).     |                          |
+|     |          | 6.8 ps miss at the ``ahb_`` ports.             |                                          |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 95  | Low      | The ECO stage's script serves both levels, so  | None needed: the partition's ECO left no | runs/19                  |
+|     |          | changing it rebuilds the partition from its    | marker, and its final DEF came out       |                          |
+|     |          | ECO stage.                                     | 24da5111 again.                          |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 96  | Low      | A net named in the marker report but missing   | Each is reported (FLW 983), and a source | ECO stage                |
+|     |          | from the database was skipped without a word.  | that is not a net as well (FLW 982).     |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 97  | Low      | Comments and records still gave the jog as 5   | Comments, plan, release note and runs/18 | –                        |
+|     |          | um off and row 34's markers as 55; the         | corrected.                               |                          |
+|     |          | router's last count was 24 (55 partway).       |                                          |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| **Faults of the layouts that followed, and the review of their fixes**                                                                |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 98  | High     | Sign-off on row 35 failed ``ir``: 1.749% (VDD) | The output registers have a fence of     | sign-off ``ir``, runs/19 |
+|     |          | at ``max_length5614`` (131.65, 157.14) and     | their own at the south edge              |                          |
+|     |          | 1.512% (VSS), with some 950 repeaters of the   | (``pass_through_out``), and the channel  |                          |
+|     |          | pass-through at the crossing. The              | rows between it and the crossing are     |                          |
+|     |          | stage-to-output wires start at inverters that  | free. The crossing holds about 100       |                          |
+|     |          | carry no unit name and join no fence, and      | repair buffers, and the drop is 0.97%    |                          |
+|     |          | repair puts its buffers on legal sites at      | and 0.82% on the ECO'd top of row 38.    |                          |
+|     |          | once, so with the fence down the whole channel |                                          |                          |
+|     |          | the crossing's rows were the only ones near    |                                          |                          |
+|     |          | the wires. In row 30 the setup repair after    |                                          |                          |
+|     |          | the tree had removed 2,139 buffers, most of    |                                          |                          |
+|     |          | them.                                          |                                          |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 99  | High     | Cells that stood inside a fence joined it      | Withdrawn. Row 36's crossing held fewer  | runs/19                  |
+|     |          | before each legalization (row 36). That acts   | buffers only because its setup repair    |                          |
+|     |          | only at placement, because repair puts each    | after the tree removed 1,148 of them     |                          |
+|     |          | buffer outside the fences at once: on row 35's | again.                                   |                          |
+|     |          | placement an in-memory repair put 878 of 1,694 |                                          |                          |
+|     |          | buffers at the crossing and none inside a      |                                          |                          |
+|     |          | fence.                                         |                                          |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 100 | High     | With both pass-through stages fenced at their  | Withdrawn. The stage flops keep the      | runs/19                  |
+|     |          | edges (row 37), the tree's root moved 95 um    | fence over the channel's north half (row |                          |
+|     |          | north: the trunk was 61.7 um and read 5.27     | 38).                                     |                          |
+|     |          | ohm/um, its vias outweighing the wire. The     |                                          |                          |
+|     |          | stage flops under their pins needed some 45 ps |                                          |                          |
+|     |          | of hold from buffers (1,214 against 707), the  |                                          |                          |
+|     |          | top's hold buffers rose from 1,655 to 2,911,   |                                          |                          |
+|     |          | and the ECO stage's routing left 4 markers in  |                                          |                          |
+|     |          | the east band's mouth after 18 rounds.         |                                          |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 101 | Low      | A band whose pattern matches no cell gave a    | A fence without cells stops the          | floorplan stage, runs/19 |
+|     |          | fence of no height and no error.               | floorplan (FLW 925), seen with the       |                          |
+|     |          |                                                | output registers' pattern changed.       |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 102 | High     | Row 38 failed sign-off's ``clocks``: the 14    | After the tree, a clock gate whose       | sign-off ``clocks``,     |
+|     |          | ``out_status`` registers behind the reorder    | registers lie more than 20 ps after the  | runs/19                  |
+|     |          | queue's status gate (ICGx1, then a BUFx6f)     | mean at SS takes its clock from the net  |                          |
+|     |          | arrived 49.4 ps after the mean at SS, over the | that drives its leaf, where that brings  |                          |
+|     |          | 47.05 ps (5% of the period) allowed to port    | them nearer (FLW 988). In row 39 the     |                          |
+|     |          | registers.                                     | status gate went from 467.2 to 421.1 ps  |                          |
+|     |          |                                                | against 423.9 ps.                        |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 103 | Medium   | The search for a gate's registers stopped      | The search follows buffers to the        | tree stage, runs/19      |
+|     |          | after two buffer levels, so 18 of the 33       | registers, stops at another gate, and a  |                          |
+|     |          | gates, 225 port registers among them, were     | gate that reaches none is reported (FLW  |                          |
+|     |          | passed over without a word.                    | 989). No further gate lies 20 ps late,   |                          |
+|     |          |                                                | so row 39's layout is unchanged.         |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 104 | Medium   | The late group was a branch, not only the      | Listed. Sign-off's ``clocks`` passes on  | sign-off ``clocks``      |
+|     |          | gate: the status gate's leaf also drives 11    | row 39; lifting late leaf buffers the    |                          |
+|     |          | buffers with 139 registers, 10 of them port    | same way is left for a later layout.     |                          |
+|     |          | registers, which sign-off puts up to 37.3 ps   |                                          |                          |
+|     |          | after the mean (SS) in row 39, 10 ps inside    |                                          |                          |
+|     |          | the bound.                                     |                                          |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 105 | Low      | Only late gates of ``clk`` at SS are lifted:   | Listed. Sign-off's ``clocks`` judges     | sign-off ``clocks``      |
+|     |          | early gates (the distributor's copy gate lies  | every port register at each corner.      |                          |
+|     |          | 27 ps early), the six ``hclk`` gates and the   |                                          |                          |
+|     |          | fast corner are not examined, and a gate still |                                          |                          |
+|     |          | out of bounds passes the stage.                |                                          |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 106 | Low      | A gate whose leaf is the tree's root or the    | A parent net that is dont_touch or       | –                        |
+|     |          | entry would be joined to the trunk or the      | carries a port is skipped.               |                          |
+|     |          | clock pin's net.                               |                                          |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 107 | Medium   | The channel's north end is the top's worst     | Listed, within the limits. Row 39's      | sign-off ``slack``,      |
+|     |          | point for hold and drop in row 38: hold +5.0   | figures are in runs/19.                  | ``ir``                   |
+|     |          | ps at FF (``pt_in_data[91]`` to its stage      |                                          |                          |
+|     |          | flop), 294 hold buffers in x = 121 to 133, y = |                                          |                          |
+|     |          | 300 to 323 um, and the VDD worst 0.973% at     |                                          |                          |
+|     |          | ``hold6433``.                                  |                                          |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 108 | Low      | A new repeater cluster stands in the freed     | Listed, within the limit.                | sign-off ``ir``          |
+|     |          | rows: 261 buffers and 1.26 mW in x = 121 to    |                                          |                          |
+|     |          | 133, y = 85 to 110 um, where cuts at 100 um    |                                          |                          |
+|     |          | fall; VDD drop 0.815% there.                   |                                          |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 109 | Low      | The ECO takes ``hresetn`` after the first hold | Listed. A later ECO should take the      | sign-off ``equiv``,      |
+|     |          | buffer by name, whose net also feeds the       | nearest buffer. ``make eco-endpoints``   | ``make eco-endpoints``   |
+|     |          | register block's reset tree; the net grows     | covers the three changed D pins only.    |                          |
+|     |          | from 0.2 to 19.2 um, hold through it 28.2 to   |                                          |                          |
+|     |          | 34.8 ps.                                       |                                          |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 110 | Low      | The floorplan check does not look at the       | Listed. Sign-off's ``ir`` covers the     | sign-off ``ir``          |
+|     |          | fences, so repeaters back at the crossing      | effect.                                  |                          |
+|     |          | would show only in sign-off's drop.            |                                          |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 111 | Low      | Scan links through the pass-through grew: six  | Listed. Shift timing passes with 3.8 ns  | sign-off ``slack``       |
+|     |          | exceed 100 um, the longest 345.8 um.           | of setup at SS.                          | (shift)                  |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 112 | Low      | Comments and the plan said that repair buffers | Comments and plan corrected.             | –                        |
+|     |          | join no fence and gave the stage-to-output     |                                          |                          |
+|     |          | wires as 150 um; repair buffers join their     |                                          |                          |
+|     |          | driver's fence, and the wires run about 210    |                                          |                          |
+|     |          | um.                                            |                                          |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 113 | High     | Flat timing of row 39 failed hold at FF by 6.6 | The layout's constraints give            | ``make                   |
+|     |          | ps on the pass-through's input paths           | ``pt_in_*`` and the core chains'         | signoff-flat-routed``,   |
+|     |          | (``out_data[140]/SI`` from ``scan_in[35]``, 19 | ``scan_in`` ports a minimum input delay  | runs/19                  |
+|     |          | ``pt_in_data`` bits): the flat run's reference | of -12 ps, so that hold repair covers    |                          |
+|     |          | register for the input delays arrives 11.35 ps | the difference; sign-off's constraints   |                          |
+|     |          | earlier than the top's alone, which passed the | are unchanged. Flat hold is +4.9 ps on   |                          |
+|     |          | same path by 4.8 ps.                           | row 40.                                  |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 114 | Medium   | The -12 ps covers two port groups while the    | Listed. Flat timing runs in ``make       | ``make                   |
+|     |          | earlier flat reference shifts every input      | signoff`` and fails the release on a     | signoff-flat-routed``    |
+|     |          | timed from the mean: row 40's flat hold        | shortfall. Giving every input on ``clk`` |                          |
+|     |          | bottoms out at ``ch_data[8]`` (+4.9 ps, +15.0  | the offset, or mending the partitions'   |                          |
+|     |          | ps alone), and the gap moved from 11.35 to     | balance at FF, is left for a later       |                          |
+|     |          | 10.06 ps between layouts, so 12 ps leaves      | layout.                                  |                          |
+|     |          | little headroom.                               |                                          |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 115 | Medium   | Row 40's metal-only ECO stopped: ``hresp``'s   | The ECO routes on M2 to M5               | sign-off ``frozen`` on   |
+|     |          | old D net (``_08766_``) runs on M5 with no     | (``METAL_ECO_TOP_LAYER``), and           | ``mussel_top_eco``,      |
+|     |          | hold buffer to walk back through (FLW 977).    | ``[frozen]`` holds V0 and V5 up; rows    | runs/19                  |
+|     |          |                                                | 58, 59, 77 and 78 describe the earlier   |                          |
+|     |          |                                                | M1 to M4 range.                          |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 116 | Medium   | With M5 and V4 out of ``[frozen]``, sign-off   | Listed. ``make eco-endpoints`` checks    | ``make eco-endpoints``,  |
+|     |          | no longer holds them: the ECO put 24 new M5    | that only the 26 listed nets changed (it | sign-off ``drc``         |
+|     |          | segments on 13 of its 26 nets, nine of which   | passed on row 40), and sign-off's        |                          |
+|     |          | had none, some 0.11 um from the grid's M5      | ``drc`` judges the spacing. Keeping the  |                          |
+|     |          | straps.                                        | router at M4 and freeing only the nets   |                          |
+|     |          |                                                | already on M5 would touch fewer shapes,  |                          |
+|     |          |                                                | for the same set of masks.               |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 117 | Low      | With M5 among the ECO's layers, a D net on M5  | Listed. On row 40 the taps are unchanged | ``make eco-endpoints``   |
+|     |          | is now tapped at the D pin itself, so the new  | (``write_pending`` at ``net6884``,       |                          |
+|     |          | path would skip a hold buffer that row 77's    | ``hresetn`` after ``hold6581``); ``make  |                          |
+|     |          | rule kept.                                     | eco-endpoints`` gives the D pins' hold   |                          |
+|     |          |                                                | at FF.                                   |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 118 | Low      | Row 40 costs hold buffers and setup: 2,096     | Listed; the run record gives the         | sign-off ``slack``,      |
+|     |          | against 1,838 in all, 674 against 574 at the   | figures. The top-level setup loss comes  | ``ir``                   |
+|     |          | channel's north end, the worst ``pt_in`` setup | with the new placement and repair, not   |                          |
+|     |          | 63.5 against 118.5 ps at SS, the VSS worst     | with the constraint.                     |                          |
+|     |          | 0.90% at ``hold7698`` there; the top's setup   |                                          |                          |
+|     |          | fell from +61.2 to +39.6 ps on ``fb_ready`` to |                                          |                          |
+|     |          | a clock gate, a path the change does not       |                                          |                          |
+|     |          | touch.                                         |                                          |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 119 | High     | The partition's views lie 5.1 ps from sign-off | Open. ``make view-check`` fails on it,   | ``make view-check``,     |
+|     |          | at SS on the ``in_`` ports' setup (tolerance 5 | so release 1.2 cannot pass as it stands. | runs/19                  |
+|     |          | ps; 3.6 ps in release 1.1), in a rehearsal of  | Writing the partition's views from an    |                          |
+|     |          | ``make handoff`` and ``make view-check`` on    | extraction per corner changes what the   |                          |
+|     |          | row 40 with the partition's whole run of the   | top reads and needs a new top layout.    |                          |
+|     |          | first release attempt (same DEF 24da5111). The | The top's views lie within 3.4, 3.6 and  |                          |
+|     |          | views are written from the flow's one          | 3.6 ps at SS, TT and FF, the ``ahb_``    |                          |
+|     |          | extraction, sign-off extracts each corner.     | ports within 0.3 ps.                     |                          |
 +-----+----------+------------------------------------------------+------------------------------------------+--------------------------+

@@ -407,13 +407,15 @@ Clocks
        ``shift``.
 
 At the top, ``clk`` enters through ``clk_entry`` (``BUFx12f_ASAP7_75t_L``) in
-the top row beside the pin, which drives the trunk ``clk_trunk``, 158 um of M7
+the top row beside the pin, which drives the trunk ``clk_trunk``, about 160 um of M7
 at 0.16 um width, to the tree's root buffer ``clk_root`` at the centre crossing.
 The pin therefore loads the chip's driver with one cell input. The trunk is
 dont_touch in the layout database, which the netlist does not carry, so
 ``clk_entry``, ``clk_trunk`` and ``clk_root`` must be kept as they are in any
-chip-level repair. In release 1.1 ``hclk`` drives its tree's root over 6 um
-of wire.
+chip-level repair. From release 1.2 ``hclk`` enters the same way through
+``hclk_entry`` (``BUFx12f_ASAP7_75t_L``) in the top row beside its pin, which
+drives the ``hclk`` tree; its pin net is 0.7 um long. In release 1.1 ``hclk``
+drove its tree's root over 6 um of wire.
 
 Each level has its own clock trees, and the chip's registers on port paths are
 balanced to the level's insertion delay. The table gives the mean clock arrival
@@ -1046,16 +1048,18 @@ changes stand as patches in ``eco/``. ``flow/scripts/eco_spares.tcl`` finds
 the changed flops and the port signals by query on the routed base database,
 takes the spares nearest the flops, reconnects their inputs from the tie net
 to the logic, gives the flops their new D nets (at the input of a hold buffer
-in line with the D pin where the D net itself runs above M4), and removes the
+in line with the D pin where the D net itself runs above M5), takes a port
+signal that runs above M5 after one of its hold buffers, and removes the
 wires of every net whose pins changed. It stops if a net that it must reroute
-runs above M4, since that layer would change. ``flow/scripts/eco_route.tcl`` then reads the result
+runs above M5 (``METAL_ECO_TOP_LAYER``), since that layer would change.
+``flow/scripts/eco_route.tcl`` then reads the result
 from DEF, holds every other net as special wiring, routes only the changed
-nets on M2 to M4, and ``scripts/eco_splice.py`` puts their wires into the base
+nets on M2 to M5, and ``scripts/eco_splice.py`` puts their wires into the base
 DEF, so that no other net and no cell changes. The final report and GDS of
 the flow variant ``eco`` follow. Sign-off's configuration
 ``signoff/mussel_top_eco.toml`` compares the result with the base layout
 (``[frozen]``: base layers, placement, clock tree, ports, pins and outline
-unchanged, wires only on M1 to M4 and V1 to V3) and holds its goals: no cell
+unchanged, wires only on M1 to M5 and V1 to V4) and holds its goals: no cell
 added, removed, resized or moved, and at most the nets that the plan states
 rerouted. Its ``equiv`` compares the layout with the patched RTL resynthesized
 (``make synth-eco``), and ``rtl`` with the patched RTL.

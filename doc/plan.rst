@@ -454,7 +454,7 @@ Clocks, resets, modes and test
 The uncertainty is 28 ps for setup and 8 ps for hold, and the skew of ``clk``
 is at most 100 ps across the hierarchy. ``clk`` enters on the north edge, at
 the north end of the vertical channel. A buffer beside the pin (``clk_entry``,
-BUFx12f) drives the trunk, 158 um of M7 down the channel, to the root buffer of
+BUFx12f) drives the trunk, about 160 um of M7 down the channel, to the root buffer of
 the tree (``clk_root``) at the centre crossing, where the clock pins of the four
 partitions meet. The chip's driver thus sees one cell input, and the trunk's
 resistance lies behind a driver that the block chooses, so the timing views
@@ -472,20 +472,21 @@ root cell placed at the crossing instead, the tree builder spread the top's
 registers over 85 ps (43 ps from the pin), which took flat hold to +0.66 ps.
 The partitions are clocked from one point, and the top's tree is balanced to
 their insertion delay as their timing views give it. The tree builder places
-the root. In the layout with spares it put the root 5 um west of the trunk,
-which jogged 7.4 um on M6 and read 4.18 ohm/um, over the trunk's rule of 4.0
-(``runs/`` 18). Moving the root under the trunk after the tree put slew
-buffers at the crossing and the top's drop to 1.63%, so that move was
-withdrawn; the trunk's rule is an open item.
+the root, which need not stand under the pin: in the layout with spares it
+stands 5 um west of the pin's line. The trunk then steps across on M6, so its
+non-default rule gives M6 the same width and space as M7. The trunk reads
+3.55 ohm/um with 96% of its length on M7 (``runs/`` 19), within its rule of
+4.0 ohm/um and 95%, which ``make clock-entry`` checks. Moving the root under
+the trunk after the tree was tried first and put slew buffers at the crossing
+and the top's drop at 1.63% (``runs/`` 18).
 
-``hclk`` serves the register block and the link's reset synchronizer. In
-release 1.1 its pin drove one inverter 5 um away, so it had no entry buffer.
-In the layout with spares the tree builder hung seven buffers on the pin net,
-one of them 128 um south, and the top's views lay up to 6.8 ps from sign-off
-at the ``ahb_`` ports (``runs/`` 18). An entry buffer at the ``hclk`` pin
-mended the pin net, but that layout left 55 routing markers in the east band
-and was withdrawn; the ``hclk`` pin net is an open item, which ``make
-clock-entry`` reports.
+``hclk`` serves the register block and the link's reset synchronizer. It gets
+an entry buffer of the same cell (``hclk_entry``) at its pin, in the register
+band's fence, after its tree is built. Without it the tree builder hung seven
+buffers on the pin net in the layout with spares, one of them 128 um south,
+and the top's views lay up to 6.8 ps from sign-off at the ``ahb_`` ports,
+since a Liberty pin gives a pin wire only as capacitance. ``make clock-entry``
+holds the ``hclk`` pin net to two pins over at most 2 um.
 
 The partition's tree starts at its clock pin at the east end of the pin edge.
 The tree builder is bounded to 30 ps of skew, because unbounded it spends skew
@@ -517,10 +518,16 @@ either corner, because buffers slow down more than the partitions' trees from
 the fast corner to the slow one.
 
 After the tree, wires longer than 100 um are cut by buffers along them. The
-pass-through's 257 bits run 150 um from the stages at the crossing to the output
-registers at the south edge. In one build, left to the slew repair of global
-routing, each got a strong buffer beside its driver, and 134 of them at the
-crossing raised the drop there to 12.4 mV (1.77%, above the limit of 1.6%).
+pass-through's 257 bits run about 210 um from the stages in the channel's north
+half to the output registers at the south edge. Repair buffers join no fence,
+and repair puts each new buffer on a legal site at once. While one fence held
+the whole channel, the cuts therefore landed at the crossing, the only free
+rows near the channel. In one build 134 strong slew buffers there raised the
+drop to 1.77%, and in the first layout with spares about 950 repeaters raised
+it to 1.749% (``runs/`` 19), both above the limit of 1.6%. The output
+registers therefore have a fence of their own at the south edge
+(``pass_through_out``, as tall as they need at the fences' density), and the
+channel rows between it and the crossing are free for the repeaters.
 
 The top is laid out with the routed partition's LEF and one Liberty view per
 corner, each written from the routed database and its parasitics in a session
@@ -1190,23 +1197,24 @@ address, built from spares as follows.
 That is 12 spares from the two groups nearest the three flops. Each port
 signal is taken where the register block's logic reads it, past the port's
 input buffer and any hold buffers in line with it, so the new paths start
-with the hold delay of the old ones. A flop's old D signal is taken at the
-first net back from its D pin, along the hold buffers in line with it, whose
-wires lie within M1 to M4, and the new gate drives that net's load pin. On
-release 1.2's base layout that is the D net itself for ``hreadyout`` and
-``hresp``; ``write_pending``'s D net runs on M5 from its last hold buffer, so
-its gate drives that buffer's input and the buffer stays after the gate. The
-stage stops with an error if a D input reaches no such net, or if a tapped port
-signal runs above M4. The rerouted nets are the nine port signals, the three
-old D signals, the three new D nets, the nine nets between spares and the tie
-nets of the two groups, 26 in all. The ECO routes on M2 to M4 while every
-other net is held as it is, so its masks are M1 to M4
-and V1 to V3 (M1 for the via enclosures on the pins), and every other layer
-keeps its shapes: sign-off's ``[frozen]`` table holds V4 to M9 and the pad
-layer to the base. No antenna repair and no refill follows: the fill cells are
-placed cells and stay. The new logic is on ``hclk``, whose AHB inputs have
-1.25 ns of the 2.5 ns period, and release 1.2's base layout has 690 to 870
-ps of setup slack at the three D pins at SS and 26 to 32 ps of hold at FF
-(``make eco-endpoints``); the run record gives both before and after. The D input of the scan flop is the true next
+with the hold delay of the old ones. Where that net runs above M5, the signal
+is taken after the first hold buffer by name that it drives whose output net
+lies within M1 to M5 (``hresetn`` on the release layout), which only adds to
+the new paths' hold. A flop's old D signal is taken at the first net back
+from its D pin, along the hold buffers in line with it, whose wires lie within
+M1 to M5, and the new gate drives that net's load pin. The stage stops with an
+error if a D input or a port signal reaches no such net. The rerouted nets
+are the nine port signals, the three old D signals, the three new D nets, the
+nine nets between spares and the tie nets of the two groups, 26 in all. The
+ECO routes on M2 to M5 while every other net is held as it is, so its masks
+are M1 to M5 and V1 to V4 (M1 for the via enclosures on the pins). M5 is
+among them because the base layout routes some of the nets to change there
+(``hresp``'s D net on the release layout). Every other layer keeps its
+shapes: sign-off's ``[frozen]`` table holds V0, V5 to M9 and the pad layer to
+the base, and ``make eco-endpoints`` checks that only the listed nets changed.
+No antenna repair and no refill follows: the fill cells are placed cells and
+stay. The new logic is on ``hclk``, whose AHB inputs have 1.25 ns of the 2.5
+ns period; ``make eco-endpoints`` gives the setup slack at SS and the hold at
+FF of the three D pins before and after, and the run records give them. The D input of the scan flop is the true next
 state, so the gating has the polarity given above, and sign-off's
 equivalence checks prove the result.

@@ -33,48 +33,60 @@ release 1.1, ignores such writes. The changes so far:
        check and pass on the patched RTL (``make eco-bench-base``,
        ``make eco-bench``).
    * - The metal-only ECO (``make top-eco``): 12 spares connected on the
-       routed base top, 26 nets routed again on M2 to M4, every other net
+       routed base top, 26 nets routed again on M2 to M5, every other net
        held.
-     - No cell added, removed, resized or moved; 26 nets rerouted; every
-       layer from V4 up unchanged (sign-off ``frozen``).
+     - No cell added, removed, resized or moved; 26 nets rerouted; V0 and
+       every layer from V5 up unchanged (sign-off ``frozen``).
    * - Sign-off configuration ``mussel_top_eco`` with ``[frozen]`` and goals;
        ``make signoff`` signs off the partition, the base top and the ECO'd
        top; ``make handoff`` writes the top's views from the ECO'd layout.
      - See below.
 
 A rehearsal of ``make release`` in the working tree (``runs/`` 18) found two
-faults of the top's clock entry in the layout with spares, where the tree
-builder placed the ``clk`` tree's root 5 um west of the trunk and hung seven
-``hclk`` buffers on the ``hclk`` pin net, one of them 128 um from the pin:
+faults of the top's clock entry in the layout with spares: the ``clk`` trunk
+read 4.18 ohm/um against its rule of 4.0, and the tree builder hung seven
+``hclk`` buffers on the ``hclk`` pin net, so the top's ``ahb_`` views lay up to
+6.8 ps from sign-off. Their fixes, and the faults that sign-off then found on
+the top, changed the top's layout (``runs/`` 19):
 
-* ``make clock-entry`` failed: the trunk jogged 7.4 um on M6 and read 4.18
-  ohm/um, over its rule of 4.0.
-* ``make view-check`` failed on the top's ``ahb_`` ports by 5.6 to 6.8 ps,
-  since a Liberty pin cannot give ``hclk``'s 141 um pin wire.
+.. list-table::
+   :header-rows: 1
 
-Both are open. Moving ``clk_root`` under the trunk after the tree mended the
-trunk (3.65 ohm/um) but drew slew buffers to the crossing, where the drop rose
-to 1.626%, over the 1.6% limit; an entry buffer at the ``hclk`` pin mended its
-pin net, but with it alone the top's ECO stage left 55 routing markers in the
-east band. Both changes were withdrawn (``runs/`` 18, rows 33 and 34), and
-``make clock-entry`` now also holds the ``hclk`` pin net to two pins over at
-most 2 um. The top needs a layout that keeps both rules, then its sign-off and
-the release run.
+   * - Change
+     - Effect
+   * - The trunk's non-default rule covers M6, the layer of its jogs, and
+       ``hclk`` gets an entry buffer at its pin (``hclk_entry``).
+     - Trunk 3.90 ohm/um with 99% on M7; ``hclk`` pin net 0.4 um with two
+       pins.
+   * - The pass-through's output registers have a fence of their own at the
+       south edge, so the repeaters of its 210 um wires find free rows in
+       the channel.
+     - About 100 repair buffers at the crossing instead of 950; the top's
+       drop 1.08% instead of 1.749%.
+   * - A clock gate whose registers lie more than 20 ps after the mean takes
+       its clock one level up the tree.
+     - The reorder queue's status registers within the port skew bound
+       (49.4 ps before, 47.05 ps allowed).
+   * - The layout repairs the hold of the pass-through's input paths 12 ps
+       beyond sign-off's constraints.
+     - Flat hold +4.9 ps at FF instead of -6.6 ps.
+   * - The metal-only ECO routes on M2 to M5, and takes a port signal routed
+       above that after one of its hold buffers.
+     - The ECO applies to the new base; ``[frozen]`` holds V0 and every layer
+       from V5 up.
 
-In the layout of row 30, release 1.2 gives away timing at the top for its
-spares. The top's global
-placement came out different around its 48 fixed groups, and the tree builder
-built a deeper ``clk`` tree (332 buffers against 250). Against release 1.1,
-the top's setup slack falls from +65.3 to +27.2 ps and flat setup from +62.7 to
-+20.6 ps, on the same path from ``fb_ready`` into the fallback queue, and flat
-skew rises from 40.6, 50.5 and 55.2 ps to 81.3, 84.6 and 84.9 ps at SS, TT and
-FF, within the 100 ps target. The top's hold rises from +5.0 to +9.4 ps; flat
-hold is +3.2 ps (+3.6). The partition keeps its figures. ``runs/`` 16 gives
-the table and the cause.
+The clean release run is still to come.
+
+Against release 1.1, the top of row 40 gives away setup for its spares and
+fences: its setup slack falls from +65.3 to +39.6 ps at SS and flat setup from
++62.7 to +38.3 ps, and flat skew rises from 40.6, 50.5 and 55.2 ps to 86.7,
+83.4 and 80.9 ps at SS, TT and FF, within the 100 ps target. Hold rises from
++5.0 to +8.7 ps at the top and from +3.6 to +4.9 ps flat. The partition keeps
+its figures. ``runs/`` 16 and 19 give the tables and causes.
 
 Listed weaknesses so far:
 
-* The flat skew of 81 to 85 ps leaves 15 ps of the 100 ps target, against 45
+* The flat skew of 81 to 87 ps leaves 13 ps of the 100 ps target, against 45
   ps in release 1.1.
 * The top's groups carry no flop, so a top fix that needs one more register
   bit is a base-layer change. A spare flop in each group doubled the top's

@@ -71,9 +71,12 @@ passed). Moving the root after the tree had drawn slew buffers to the crossing
 once before (row 29), so the move was withdrawn.
 
 Row 34 kept the ``hclk`` entry alone. Its top did not reach the end of the
-flow: detailed routing in the top's ECO stage ended with 55 markers in the east
-band around (238, 153 to 156) um on M2 to M7, where row 30 had routed clean,
-and the stage stopped (RCX-0577: 38 faults of the layout). The entry was
+flow: detailed routing in the top's ECO stage gave up after seven rounds with
+24 markers (55 partway) in the east band around (238.6 to 239.4, 156 to 161)
+um on M2 to M6, where row 30 had routed clean, and the stage stopped
+(RCX-0577: 38 faults of the layout). The router reported more nets than
+tracks there, in the 1 um gap between the east partitions and the east band's
+fence. The entry was
 withdrawn as well. The rule on the ``hclk`` pin net stays in ``make
 clock-entry``, which therefore fails on both counts on the current layout.
 The committed flow builds the layouts of rows 30 and 31 again.

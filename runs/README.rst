@@ -357,9 +357,69 @@ figure that rests on the SRAM abstracts (typical view only) is an estimate.
      - 0
      - –
      - –
-     - 55 (ECO stage's detailed routing)
+     - 24 (ECO stage's detailed routing; 55 partway)
      - stage stopped, RCX-0577
      - `Release 1.2: rehearsal and first attempt <18_release_1_2_rehearsal.rst>`_
+   * - 35
+     - ``mussel_top``
+     - trunk's jogs at its width, ``hclk`` entry; sign-off whole, stopped after ``ir``
+     - +17.1 (sign-off)
+     - 0
+     - +3.7 (FF)
+     - –
+     - 0
+     - trunk 3.55 ohm/um; drop 1.749% (VDD) at the crossing, over 1.6%
+     - `Release 1.2: clock entry and the crossing <19_clock_entry_and_crossing.rst>`_
+   * - 36
+     - ``mussel_top``
+     - cells inside a fence join it before each legalization; withdrawn
+     - –
+     - –
+     - –
+     - –
+     - 0
+     - joins at placement only
+     - `Release 1.2: clock entry and the crossing <19_clock_entry_and_crossing.rst>`_
+   * - 37
+     - ``mussel_top``
+     - both pass-through stages fenced at their edges; withdrawn
+     - –
+     - –
+     - –
+     - –
+     - 4 (ECO stage, stopped)
+     - root 95 um north, trunk 5.27 ohm/um; 2,911 hold buffers
+     - `Release 1.2: clock entry and the crossing <19_clock_entry_and_crossing.rst>`_
+   * - 38
+     - both tops
+     - output registers fenced at the south edge; sign-off of the ECO'd top's timing and drop
+     - +38.1 (sign-off, ECO'd top)
+     - 0
+     - +5.0 (FF)
+     - –
+     - 0
+     - drop 0.97% and 0.82%; ``clocks`` failed, port skew 49.4 ps
+     - `Release 1.2: clock entry and the crossing <19_clock_entry_and_crossing.rst>`_
+   * - 39
+     - ``mussel_top``
+     - late clock gate lifted one level; sign-off of the top, whole
+     - +61.2 (sign-off)
+     - 0
+     - +4.75 (FF); flat -6.6
+     - –
+     - 0
+     - top: 28 passed, ``levels`` failed; flat hold failed
+     - `Release 1.2: clock entry and the crossing <19_clock_entry_and_crossing.rst>`_
+   * - 40
+     - both tops
+     - the pass-through's input paths repaired 12 ps beyond sign-off's hold; the ECO routes on M2 to M5; sign-off ``--record`` of the top and the ECO'd top
+     - +39.6 (sign-off), +38.3 flat
+     - 0
+     - +8.7 (FF), +4.9 flat
+     - –
+     - 0
+     - top 903fb506, ECO'd 1ca19535; the partition's views 5.1 ps off at SS
+     - `Release 1.2: clock entry and the crossing <19_clock_entry_and_crossing.rst>`_
 
 Overflow and DRC are not measured before routing. Hold is repaired after the
 clock tree and again in the ECO stage. DRC is the router's count after the ECO
