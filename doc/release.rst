@@ -75,7 +75,11 @@ the top, changed the top's layout (``runs/`` 19):
      - The ECO applies to the new base; ``[frozen]`` holds V0 and every layer
        from V5 up.
 
-The clean release run is still to come.
+A rehearsal of ``make handoff`` and ``make view-check`` on the new top put
+its views within 3.6 ps of sign-off at every corner, the ``ahb_`` ports within
+0.3 ps, but the partition's views 5.1 ps off at SS on the ``in_`` ports' setup,
+over the 5 ps tolerance (3.6 ps in release 1.1). That miss is open, and the
+clean release run is still to come.
 
 Against release 1.1, the top of row 40 gives away setup for its spares and
 fences: its setup slack falls from +65.3 to +39.6 ps at SS and flat setup from
