@@ -153,13 +153,11 @@ passed (18, 6 and 6 items).
 Row 40 sign-off
 ---------------
 
-The top's whole run with ``--record`` in the working tree, whose records are
-in ``runs/signoff.csv``. ``levels`` fails, as in the rehearsal, because that
-tree had no whole run of the partition on its own GDS; the partition's DEF is
-that of the first release attempt, whose whole run passed (``runs/`` 18). The
-ECO'd top's figures come from partial runs on the same layout (parasitics,
-slack, corners, power and drop on both workloads; frozen, goals, equiv and
-rtl), since its whole run did not finish in time.
+Whole runs with ``--record`` in the working tree, whose records are in
+``runs/signoff.csv``. ``levels`` fails in both, as in the rehearsal, because
+that tree had no whole run of the partition on its own GDS; the partition's
+DEF is that of the first release attempt, whose whole run passed (``runs/``
+18). The limit-4 workload gave 1.08% and 0.90% on the ECO'd top (28.21 mW).
 
 .. list-table::
    :header-rows: 1
@@ -171,7 +169,7 @@ rtl), since its whole run did not finish in time.
    * - Sign-off
      - 28 and 29 passed, ``levels`` failed
      - 28 passed, ``levels`` failed
-     - partial runs only (below); the whole run did not finish
+     - 29 passed, ``levels`` failed
    * - Setup at SS
      - +27.2 ps
      - +39.6 ps

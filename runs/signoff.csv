@@ -33,16 +33,16 @@ mussel_top,wire_length_um,522222
 mussel_top_eco,bench_power_from_ns,3110
 mussel_top_eco,bench_power_to_ns,7592
 mussel_top_eco,bench_throughput_mbps,29238
-mussel_top_eco,cell_area_um2,2396.21
+mussel_top_eco,cell_area_um2,2381.1
 mussel_top_eco,core_area_um2,87086.8
 mussel_top_eco,die_area_um2,87302.2
 mussel_top_eco,excepted_endpoints,8246
 mussel_top_eco,exceptions,7
-mussel_top_eco,hold_slack_ns,0.009385
+mussel_top_eco,hold_slack_ns,0.008662
 mussel_top_eco,max_delays_ns,13.441
 mussel_top_eco,period_ns,0.941
-mussel_top_eco,power_mw,26.2255
-mussel_top_eco,setup_slack_ns,0.027187
+mussel_top_eco,power_mw,25.9064
+mussel_top_eco,setup_slack_ns,0.039648
 mussel_top_eco,synth_cells,8581
 mussel_top_eco,timed_endpoints,22003
-mussel_top_eco,wire_length_um,538765
+mussel_top_eco,wire_length_um,522739
