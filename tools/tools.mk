@@ -129,23 +129,3 @@ MODEL_SETTINGS := $(abspath tools/model_settings.tcl)
 .PHONY: macro-models
 macro-models:
 	$(SIM) sim macros/tb_macros.sv macros/fakeram_256x128.v macros/ram_1r1w_128x64.v --top tb_macros
-
-# synthesis of the patched RTL that the metal-only ECO implements, in the
-# patched copy of the sources
-ECO_SOURCES := build/eco/src
-STAMP_FILES_synth_eco = tools/synth.tcl constraints/mussel_top.sdc constraints/mussel_top_func.sdc \
-  $(RTL_mussel_top) eco/rtl.patch $(MACRO_LIBS_mussel_top)
-build/eco/synth/synth.v: $(STAMPS)/synth_eco.sha
-	$(MAKE) --no-print-directory eco-sources
-	rm -rf build/eco/synth.new
-	mkdir -p build/eco/synth.new
-	ln -sfn $(abspath constraints) $(ECO_SOURCES)/constraints
-	cd $(ECO_SOURCES) && $(SYNTH) --run-record $(abspath build/eco/synth.new/run.json) $(abspath tools/synth.tcl) \
-	  mussel_top $(abspath build/eco/synth.new) > $(abspath build/eco/synth.new/synth.log) 2>&1 \
-	  || { tail -20 build/eco/synth.new/synth.log; exit 1; }
-	grep -E '^(Warning|Error|Note: \[FLOW-04)' build/eco/synth.new/synth.log || true
-	rm -rf build/eco/synth
-	mv build/eco/synth.new build/eco/synth
-
-.PHONY: synth-eco
-synth-eco: build/eco/synth/synth.v
