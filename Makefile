@@ -21,9 +21,6 @@ help:
 	@echo "make view-check      the hand-off views held to the routed layouts and to sign-off"
 	@echo "make release         make signoff, cell-counts and clock-entry, then make handoff and make view-check"
 	@echo "make cell-counts     placed cells of each level and of the block by origin, held to sign-off's count"
-	@echo "make eco-sources     the patched copy of rtl/ and tb/ in build/eco/src, with its design.json"
-	@echo "make eco-bench       the patched bench's runs and ro_write on the patched RTL (eco-bench-base: ro_write and config must fail on the base RTL)"
-	@echo "make top-eco         the metal-only ECO on the routed top (eco-endpoints: the slack at its endpoints before and after)"
 
 # a fresh checkout gives every file a new date, so a stage depends on the
 # stamp STAMPS/NAME.sha of the files in STAMP_FILES_NAME, which is rewritten
@@ -78,13 +75,11 @@ gating-fault:
 	grep -m 1 'loop pipeline clock enabled while a finished frame waits' $(GATING_FAULT)/bench/drain_phase.log
 
 # sign-off groups that need only the sources
-.PHONY: function-core function-top function-eco mutants-core mutants-top
+.PHONY: function-core function-top mutants-core mutants-top
 function-core: macro-views
 	signoff run signoff/mussel_core.toml --only lock,design,bench,coverage --out $(CI_OUT)/function_core
 function-top: macro-views
 	signoff run signoff/mussel_top.toml --only lock,design,bench,coverage --out $(CI_OUT)/function_top
-function-eco: macro-views eco-sources
-	signoff run signoff/mussel_top_eco.toml --only lock,design,bench --out $(CI_OUT)/function_eco
 mutants-core: macro-views
 	signoff run signoff/mussel_core.toml --only mutants --out $(CI_OUT)/mutants_core
 mutants-top: macro-views
@@ -98,16 +93,15 @@ early-core: $(abspath build)/mussel_core/results/asap7/mussel_core/base/3_3_plac
 early-top: build/mussel_top/synth/synth.v macro-views
 	signoff run signoff/mussel_top.toml --early $< --out $(CI_OUT)/early_top
 
-# every landing: the function checks, the ECO'd top's included, beside the
-# partition's flow through global placement, then its equivalence and the
-# early runs
+# every landing: the function checks beside the partition's flow through
+# global placement, then its equivalence and the early runs
 .PHONY: ci ci-function ci-layout
 ci:
 	$(MAKE) --no-print-directory model-check cases-check macro-views-check macro-views
 	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-function ci-layout
 
 ci-function:
-	$(MAKE) --no-print-directory function-core function-top function-eco eco-bench-base mutants-core mutants-top bench \
+	$(MAKE) --no-print-directory function-core function-top mutants-core mutants-top bench \
 	  gating-fault mutant-equiv
 
 ci-layout:
@@ -121,12 +115,11 @@ ci-layout:
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_JOBS ?= 8
 SIGNOFF_BARS ?= --release
-SIGNOFF_STEPS := whole-core whole-top whole-top-eco workload4-core workload4-top workload4-top-eco own-routed \
-  floorplan-routed flat-routed flat-eco hotspots eco-endpoints
+SIGNOFF_STEPS := whole-core whole-top workload4-core workload4-top own-routed floorplan-routed flat-routed hotspots
 
 .PHONY: signoff $(addprefix signoff-,$(SIGNOFF_STEPS))
 signoff:
-	$(MAKE) --no-print-directory macro-views core-final core-views top-final top-eco synth-eco
+	$(MAKE) --no-print-directory macro-views core-final core-views top-final
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory signoff-$$step || failed="$$failed $$step"; \
 	done; \
@@ -137,34 +130,21 @@ signoff-whole-core:
 	signoff run signoff/mussel_core.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_BARS) --out $(SIGNOFF_OUT)/mussel_core
 signoff-whole-top:
 	signoff run signoff/mussel_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_BARS) --out $(SIGNOFF_OUT)/mussel_top
-signoff-whole-top-eco:
-	signoff run signoff/mussel_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_BARS) --out $(SIGNOFF_OUT)/mussel_top_eco
 signoff-workload4-core:
 	signoff run signoff/mussel_core.toml -j $(SIGNOFF_JOBS) -D workload=workload4 --only power,ir \
 	  --out $(SIGNOFF_OUT)/mussel_core_workload4
 signoff-workload4-top:
 	signoff run signoff/mussel_top.toml -j $(SIGNOFF_JOBS) -D workload=workload4 --only power,ir \
 	  --out $(SIGNOFF_OUT)/mussel_top_workload4
-signoff-workload4-top-eco:
-	signoff run signoff/mussel_top_eco.toml -j $(SIGNOFF_JOBS) -D workload=workload4 --only power,ir \
-	  --out $(SIGNOFF_OUT)/mussel_top_eco_workload4
 signoff-own-routed:
 	$(MAKE) -k --no-print-directory xcheck scan-check vt-check outline-check CHECK_STAGE=6_final
 signoff-floorplan-routed:
 	$(MAKE) -k --no-print-directory check-core-floorplan-routed check-top-floorplan-routed
 signoff-flat-routed:
 	$(MAKE) --no-print-directory flat-timing FLAT_TOP_OUT=$(SIGNOFF_OUT)/mussel_top FLAT_CORE_OUT=$(SIGNOFF_OUT)/mussel_core
-signoff-flat-eco:
-	$(MAKE) --no-print-directory flat-timing FLAT_TOP_OUT=$(SIGNOFF_OUT)/mussel_top_eco FLAT_CORE_OUT=$(SIGNOFF_OUT)/mussel_core \
-	  FLAT_DIR=$(abspath build)/checks/flat_timing_eco
-signoff-eco-endpoints:
-	$(MAKE) --no-print-directory eco-endpoints
 signoff-hotspots:
 	for run in mussel_top mussel_top_workload4; do \
 	  $(MAKE) --no-print-directory ir-hotspots IR_OUT=$(SIGNOFF_OUT)/$$run || exit 1; done
-	for run in mussel_top_eco mussel_top_eco_workload4; do \
-	  $(MAKE) --no-print-directory ir-hotspots IR_OUT=$(SIGNOFF_OUT)/$$run \
-	    IR_DEF=$(abspath build)/mussel_top_eco/final/6_final.def || exit 1; done
 	for run in mussel_core mussel_core_workload4; do \
 	  $(MAKE) --no-print-directory ir-hotspots IR_OUT=$(SIGNOFF_OUT)/$$run \
 	    IR_DEF=$(abspath build)/mussel_core/final/6_final.def || exit 1; done
@@ -187,4 +167,3 @@ include scripts/views.mk
 include scripts/checks.mk
 include tools/checks.mk
 include tools/mutants.mk
-include eco/eco.mk

@@ -19,8 +19,8 @@ handoff_inputs = $(LAYOUT_BUILD)/$(3)/final/6_final.gds $(LAYOUT_BUILD)/$(3)/fin
 # The hand-off reads the routed layouts and the sign-off runs but never
 # rebuilds them, so a level's rule names none of their files as prerequisites,
 # runs every time, and fails at once when one is missing or out of date. A
-# level's arguments: its name, its results, the layout and sign-off run that
-# it hands off, and the flow variant that holds them.
+# level's arguments: its name, its results, and the layout and sign-off run
+# that it hands off.
 define handoff_level
 $(HANDOFF)/$(1)/MANIFEST: FORCE
 	rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
@@ -37,7 +37,7 @@ $(HANDOFF)/$(1)/MANIFEST: FORCE
 	grep -v '^set_driving_cell' $(2)/6_final.sdc > $(2)/views.sdc
 $(if $(HANDOFF_COPIED_$(1)),$(handoff_netlist),$(handoff_models))
 	for mode in $(HANDOFF_MODES); do \
-	  $(call layout_flow,$(1)) $(4) run RUN_SCRIPT=$(HANDOFF_SCRIPT) RUN_LOG_NAME_STEM=handoff_$$$$mode \
+	  $(call layout_flow,$(1)) run RUN_SCRIPT=$(HANDOFF_SCRIPT) RUN_LOG_NAME_STEM=handoff_$$$$mode \
 	    HANDOFF_STEP=mode HANDOFF_MODE=$$$$mode CORNERS=slow HANDOFF_DIR=$(HANDOFF)/$(1) > /dev/null || exit 1; \
 	done
 	cp $(LAYOUT_BUILD)/$(3)/final/6_final.gds $(HANDOFF)/$(1)/$(1).gds
@@ -55,7 +55,7 @@ define handoff_models
 	for corner in $(HANDOFF_CORNERS); do \
 	  spef=$(abspath $(SIGNOFF_OUT))/$(3)/parasitics/$$$$(case $$$$corner in slow) echo SS;; typical) echo TT;; fast) echo FF;; esac).spef; \
 	  test -s $$$$spef || { echo "handoff $(1): $$$$spef is missing"; exit 1; }; \
-	  $(call layout_flow,$(1)) $(4) run RUN_SCRIPT=$(HANDOFF_SCRIPT) RUN_LOG_NAME_STEM=handoff_$$$$corner \
+	  $(call layout_flow,$(1)) run RUN_SCRIPT=$(HANDOFF_SCRIPT) RUN_LOG_NAME_STEM=handoff_$$$$corner \
 	    HANDOFF_STEP=model CORNERS=$$$$corner HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_DIR=$(HANDOFF)/$(1) \
 	    HANDOFF_SPEF=$$$$spef MODEL_SETTINGS=$(MODEL_SETTINGS) > /dev/null || exit 1; \
 	done
@@ -72,9 +72,8 @@ define handoff_netlist
 	cp $(HANDOFF_COPIED_$(1)) $(HANDOFF)/$(1)/
 endef
 
-# the top is handed off as its metal-only ECO made it
 $(eval $(call handoff_level,mussel_core,$(CORE_RESULTS),mussel_core))
-$(eval $(call handoff_level,mussel_top,$(ECO_RESULTS),mussel_top_eco,FLOW_VARIANT=eco))
+$(eval $(call handoff_level,mussel_top,$(TOP_RESULTS),mussel_top))
 
 .PHONY: handoff
 handoff: $(HANDOFF)/mussel_core/MANIFEST $(HANDOFF)/mussel_top/MANIFEST

@@ -9,7 +9,8 @@ testbench=${BENCH_TB:-tb/mussel_tb.sv}
 period_ns=0.941
 runs=("$@")
 if [[ ${#runs[@]} -eq 0 ]]; then
-    runs=(workload workload4 converge fail mixed backpressure reset_core reset_fabric config framing fallback_order drain_phase)
+    runs=(workload workload4 converge fail mixed backpressure reset_core reset_fabric config framing fallback_order drain_phase
+          ro_write)
 fi
 
 # reset_core starts every register at 1, as design.json gives it, so the reset synchronizers

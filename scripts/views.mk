@@ -5,9 +5,9 @@ VIEW_REPORT ?= $(VIEW_HANDOFF)/view_check.txt
 VIEW_TOLERANCE ?= 5
 VIEW_KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 VIEW_MACRO_LIBS := $(abspath build/macros/fakeram_256x128.lib build/macros/fakeram_256x64.lib macros/ram_1r1w_128x64.lib)
-# the sign-off run of each level's hand-off: the top's is its ECO'd layout
+# the sign-off run of each level's hand-off
 VIEW_RUN_mussel_core := mussel_core
-VIEW_RUN_mussel_top := mussel_top_eco
+VIEW_RUN_mussel_top := mussel_top
 VIEW_CORNER_CODE_slow := SS
 VIEW_CORNER_CODE_typical := TT
 VIEW_CORNER_CODE_fast := FF
