@@ -191,11 +191,16 @@ floorplan check are the project's own scripts.
 |     |          | domain, and the configuration a frame took was | the distributor holds that copy with the |                          |
 |     |          | not defined.                                   | frame.                                   |                          |
 +-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
-| 25  | Medium   | A failed frame holds the return path for 437   | The power virus runs with the fallback   | ``workload``, ``fail``   |
-|     |          | cycles and the fallback buffer for about 720,  | off, as planned. The sustainable failure |                          |
-|     |          | so a virus run with the fallback on would      | rate (about two in five frames) is       |                          |
-|     |          | stall the cores and understate the load.       | stated, and channel halves come without  |                          |
-|     |          |                                                | gaps.                                    |                          |
+| 25  | Medium   | A failed frame holds the return path for 437   | The power virus runs with the fallback   | ``workload``, ``fail``.  |
+|     |          | cycles and the fallback buffer for about 720,  | off, as planned, and channel halves come | The 26 Gb/s comes from   |
+|     |          | so a virus run with the fallback on would      | without gaps. The stated sustainable     | one bench run with every |
+|     |          | stall the cores and understate the load.       | failure rate of about two in five frames | fifth frame failing at   |
+|     |          |                                                | was found false, because a copy delays   | eight iterations (26,158 |
+|     |          |                                                | the grants of other cores by up to 288   | Mb/s). No test of the    |
+|     |          |                                                | cycles and so their next frames. The     | project holds that       |
+|     |          |                                                | interface and the plan now give about 26 | figure.                  |
+|     |          |                                                | Gb/s with one frame in five failing at   |                          |
+|     |          |                                                | eight iterations.                        |                          |
 +-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
 | 26  | Low      | The counter snapshot was reset by ``rst_n``    | The snapshot has no reset and is loaded  | ``reset_core``, sign-off |
 |     |          | while the register block could be capturing    | only when the core raises its request.   | ``crossings``            |

@@ -406,6 +406,11 @@ Clocks
      - 400 MHz (2.5 ns) in ``func``, asynchronous to ``clk``. 100 MHz in
        ``shift``.
 
+Either clock may stop while both resets are high. The block holds its state
+and carries on when the clock runs again. While either is stopped, the
+configuration transfer, ``commit_pending`` and the counter values that reads
+return do not advance.
+
 At the top, ``clk`` enters through ``clk_entry`` (``BUFx12f_ASAP7_75t_L``) in
 the top row beside the pin, which drives the trunk ``clk_trunk``, about 160 um of M7
 at 0.16 um width, to the tree's root buffer ``clk_root`` at the centre crossing.

@@ -93,7 +93,8 @@ distributor checks every word against these rules:
      - The open frame is dropped and counted as a framing error.
    * - Word 143 with ``ch_last``
      - The frame is complete and will be decoded.
-   * - ``ch_first`` and ``ch_last`` on one word
+   * - ``ch_first`` and ``ch_last`` on one word, also as word 143 of an open
+       frame
      - The word is a frame of one word. It is dropped and counted as a framing
        error without waiting for a core. A frame that was open is dropped and
        counted first, so the word counts twice in that case.
@@ -116,8 +117,11 @@ synchronized reset is released it stays low until the configuration has been
 transferred from the register block (see `Configuration transfer`_). It is also
 low while the distributor's two input registers are full, which happens only
 when a word opens a frame and no core offers a free channel buffer. That word
-waits, one more word is taken behind it, and ``ch_ready`` then falls. Inside an
-accepted frame no core ever stalls the input once its word 2 has been taken.
+waits, one more word is taken behind it, and ``ch_ready`` then falls. For up
+to 16 cycles after a core has taken word 143 of a frame, or dropped one, it may
+offer no buffer although it has one free, and ``ch_ready`` can fall meanwhile
+when no other core offers one. Inside an accepted frame no core ever stalls the
+input once its word 2 has been taken.
 
 Decoded output
 --------------
@@ -229,9 +233,11 @@ frame younger than them cannot be granted, and so never reaches ``fb_``.
 
 One failed frame holds the return bus for 437 cycles (grant round trip,
 decisions and copy) and the fallback buffer for about 720 cycles with
-``fb_ready`` high. At eight iterations a frame leaves every 298 cycles on
-average, so with the fallback enabled the throughput holds while no more than
-about two in five frames fail.
+``fb_ready`` high. Each failed frame with the fallback enabled delays the
+grants of other cores by up to 288 cycles, and a core starts its next frame
+only on its grant. The throughput therefore falls below that of frames without
+a copy while such frames fall on more than one core, to about 26 Gb/s with one
+frame in five failing at eight iterations.
 
 Pass-through
 ------------
@@ -320,13 +326,14 @@ and ``ahb_hprot`` is ignored. Only word transfers (``ahb_hsize`` = 2) to a
 word-aligned address of the map below are supported. Any other transfer gets
 the two-cycle ERROR response and has no effect. Every supported transfer
 completes with OKAY and no wait state, so ``ahb_hreadyout`` is low only in the
-first cycle of an ERROR response. A write to a read-only register (``STATUS``
+first cycle of an ERROR response. ``ahb_hreadyout`` is high from the first
+``hclk`` edge at which ``hresetn`` is low.
+A write to a read-only register (``STATUS``
 and the four counters, offsets 0x14 to 0x24) is not supported either: from
 release 1.2 it gets the two-cycle ERROR response and has no effect. Releases
 1.0 and 1.1 ignore such a write and give OKAY. Read data of a reserved field is zero. A read returns the register as it stands
 after every earlier write, including a write in the transfer just before it, so
-a read of ``STATUS`` right after a ``COMMIT`` write returns
-``commit_pending`` = 1.
+a read of ``STATUS`` right after a commit returns ``commit_pending`` = 1.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -362,8 +369,8 @@ a read of ``STATUS`` right after a ``COMMIT`` write returns
      - ``COMMIT``
      - WO
      - –
-     - Writing 1 to bit 0 makes the staged registers live together. Reads
-       as zero.
+     - Writing 1 to bit 0 makes the staged registers live together. A
+       ``COMMIT`` write with bit 0 clear has no effect. Reads as zero.
    * - 0x14
      - ``STATUS``
      - RO
@@ -393,17 +400,19 @@ a read of ``STATUS`` right after a ``COMMIT`` write returns
 
 The counters are 32 bits wide, wrap, and are kept in the core domain, which
 resets them. Their values reach the register block with each configuration
-transfer, so a read returns a value that is at most a few hundred nanoseconds
-old, and a counter reads zero once a transfer has completed after a core
-reset. A frame is counted when its last word leaves ``dec_``.
+transfer, so while both clocks run a read returns a value that is at most
+100 ns old, except around a core reset. A counter reads zero once a transfer
+has completed after a core reset. Until that transfer has completed, a read
+returns either the count from before the reset or zero. A frame is counted
+when its last word leaves ``dec_``.
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Writes to the staged registers take no effect until ``COMMIT`` is written,
-which copies all of them into the live configuration in the same ``hclk``
-cycle. The live configuration reaches the core domain by a four-phase
-handshake that runs continuously:
+Writes to the staged registers take no effect until they are committed, which
+copies all of them into the live configuration in the same ``hclk`` cycle. The
+live configuration reaches the core domain by a four-phase handshake that runs
+continuously:
 
 1. The core domain raises its request, holding its counter snapshot stable.
 2. The register block sees the request, takes the snapshot, loads its transfer
@@ -415,8 +424,8 @@ handshake that runs continuously:
 
 Both directions pass through two-stage synchronizers. A round takes about
 eight ``hclk`` and eight ``clk`` cycles, some 30 ns. ``STATUS.commit_pending``
-is set by a ``COMMIT`` write and by ``hresetn``, and cleared when a transfer
-that was loaded after that write or reset has completed.
+is set by a ``COMMIT`` write with bit 0 set and by ``hresetn``, and cleared
+when a transfer that was loaded after that write or reset has completed.
 
 The handshake belongs to the core domain's reset. Its register-block side
 (request synchronizer, acknowledge and transfer state) is reset by ``rst_n``
@@ -487,8 +496,8 @@ Requests that meet on one resource
 
    * - Case
      - Outcome
-   * - ``COMMIT`` write in the cycle a transfer is loaded
-     - The transfer carries the configuration from before the write. The next
+   * - Commit in the cycle a transfer is loaded
+     - The transfer carries the configuration from before the commit. The next
        one carries the new one, and ``commit_pending`` stays set until it has
        completed.
    * - Configuration reaching the core domain while a frame is being loaded

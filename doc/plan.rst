@@ -331,7 +331,8 @@ the copy of a failed frame included.
 A grant holds the return path for about 5 + 144 = 149 cycles (the round trip of
 the grant and the decision blocks), and the four cores' grants take about 4 x
 148 = 592 of every 1,190 cycles. The loading order staggers the cores' frames
-by at least 144 cycles, and in steady state no grant waits for another.
+by at least 144 cycles, and in steady state without copies no grant waits for
+another.
 
 Fallback buffer
 ~~~~~~~~~~~~~~~
@@ -345,11 +346,10 @@ word, and the buffer is empty once the last word has been taken.
 
 A failed frame fills the buffer in 144 + 288 = 432 cycles, and ``fb_`` empties
 it in 288 cycles or more. With ``fb_ready`` high, the buffer thus takes a
-failed frame about every 720 cycles, one in 2.4 frames at the full frame rate
-of one every 1,190 / 4 = 298 cycles, and the throughput holds while no more
-than about two frames in five fail. If failures come faster, failed frames wait
-for their grant and the throughput falls. The power-virus run, whose frames all
-fail, therefore turns the fallback off.
+failed frame about every 720 cycles. The copy lowers the throughput well before
+that rate is reached, because it delays the grants of other cores (see
+`Throughput`_). The power-virus run, whose frames all fail, therefore turns the
+fallback off.
 
 Register block
 ~~~~~~~~~~~~~~
@@ -423,9 +423,14 @@ least 29,000.
 A failed frame with the fallback on holds the return path for 5 + 144 + 288 =
 437 cycles. The same core's next frame finishes at least 148 cycles per
 iteration after the start, and it waits for the return path only when it runs
-fewer than three iterations (2 x 148 = 296 < 437 < 3 x 148 = 444). The other
-cores' grants wait behind the copy, which the 598 spare cycles of the return
-path absorb (1,190 - 592).
+fewer than three iterations (2 x 148 = 296 < 437 < 3 x 148 = 444). A frame of
+another core that finishes during the copy waits up to 288 cycles more for its
+grant than behind a drain alone. A core starts its waiting frame only on its
+grant, so the wait delays that core's next frame as well, and the delays do not
+average out unless the failed frames keep to one core. The throughput thus
+falls below the workload's while failed frames with the fallback enabled fall
+on more than one core, to about 26 Gb/s with one frame in five failing at eight
+iterations.
 
 Clocks, resets, modes and test
 ------------------------------
