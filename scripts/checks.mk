@@ -26,12 +26,47 @@ OUTLINE_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_L_
 outline-check: $(CHECK_DEF_mussel_core) $(CHECK_DEF_mussel_top)
 	python3 scripts/check_outline.py --partition $(CHECK_DEF_mussel_core) --top $(CHECK_DEF_mussel_top) $(OUTLINE_LEFS)
 
-# four-state sources: the package first, then the RTL, macro models and harness
+# four-state runs: the RTL, the partition netlist under the RTL top, and the
+# top netlist over the partition netlist
 XCHECK_DIR ?= $(CHECKS)/xcheck
-XCHECK_RTL ?= $(wildcard rtl/core/*_pkg.sv) \
+XCHECK_PACKAGES := $(wildcard rtl/core/*_pkg.sv)
+XCHECK_RTL ?= $(XCHECK_PACKAGES) \
   $(filter-out %_pkg.sv,$(sort $(wildcard rtl/common/*.sv rtl/core/*.sv rtl/top/*.sv)))
-XCHECK_FILES = $(XCHECK_RTL) macros/fakeram_256x128.v macros/fakeram_256x64.v macros/ram_1r1w_128x64.v \
-  macros/cells/ICGx1_ASAP7_75t_L.v tb/xcheck/xcheck_tb.sv
+XCHECK_RTL_TOP ?= $(XCHECK_PACKAGES) $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv))
+XCHECK_MACROS := macros/fakeram_256x128.v macros/fakeram_256x64.v macros/ram_1r1w_128x64.v
+XCHECK_NETLISTS_core = $(CHECK_NETLIST_mussel_core)
+XCHECK_NETLISTS_top = $(CHECK_NETLIST_mussel_top) $(CHECK_NETLIST_mussel_core)
+XCHECK_FILES_rtl = $(XCHECK_RTL) $(XCHECK_MACROS) macros/cells/ICGx1_ASAP7_75t_L.v
+XCHECK_FILES_core = $(XCHECK_DIR)/core/cells.v $(XCHECK_RTL_TOP) $(XCHECK_MACROS) $(XCHECK_NETLISTS_core)
+XCHECK_FILES_top = $(XCHECK_DIR)/top/cells.v $(XCHECK_MACROS) $(XCHECK_NETLISTS_top)
+XCHECK_FILES = $(XCHECK_FILES_rtl) tb/xcheck/xcheck_tb.sv
+
+# the simulator's file list of each run, with the kit's cell models under the netlists
+define xcheck_prepare
+mkdir -p $(XCHECK_DIR)/$(1)
+$(if $(XCHECK_NETLISTS_$(1)),python3 scripts/cell_models.py $(KIT_CELL_MODELS) $(XCHECK_DIR)/$(1)/cells.v \
+  $(filter-out %/cells.v,$(XCHECK_FILES_$(1))))
+printf '%s\n' $(XCHECK_FILES_$(1)) tb/xcheck/xcheck_tb.sv > $(XCHECK_DIR)/$(1)/files.f
+endef
+
+# planted faults, each of which must fail its netlist run: the partition's
+# reset tied off, and sts_failed and ahb_hresp each driven by an undriven net
+XCHECK_FAULT_DIR ?= $(CHECKS)/xcheck_fault
+define xcheck_plant
+sed -f tb/xcheck/$(1).sed $(CHECK_NETLIST_$(2)) > $(XCHECK_FAULT_DIR)/$(1).v
+! cmp -s $(CHECK_NETLIST_$(2)) $(XCHECK_FAULT_DIR)/$(1).v || { echo "xcheck-fault: $(1) not planted"; exit 1; }
+$(MAKE) --no-print-directory xcheck-$(3) CHECK_NETLIST_$(2)=$(XCHECK_FAULT_DIR)/$(1).v XCHECK_DIR=$(XCHECK_FAULT_DIR) \
+  > $(XCHECK_FAULT_DIR)/$(1).log 2>&1 && { echo "xcheck-fault: $(1) passed"; exit 1; } || true
+grep -m 1 '^ERROR.* $(4) is ' $(XCHECK_FAULT_DIR)/$(3)/sim.log
+endef
+
+.PHONY: xcheck-fault
+xcheck-fault: $$(XCHECK_NETLISTS_top)
+	rm -rf $(XCHECK_FAULT_DIR)
+	mkdir -p $(XCHECK_FAULT_DIR)
+	$(call xcheck_plant,partition_reset,mussel_core,core,in_free)
+	$(call xcheck_plant,partition_status,mussel_core,core,u_core0 sts_)
+	$(call xcheck_plant,top_hresp,mussel_top,top,ahb_hresp)
 
 # scan harness sources of each level, with the partition netlist under the top
 SCAN_MODELS_mussel_core := macros/fakeram_256x128.v macros/ram_1r1w_128x64.v

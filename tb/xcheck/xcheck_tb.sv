@@ -99,6 +99,15 @@ module xcheck_tb;
                                   dut.u_core0.ret_request};
   wire [CORES-1:0] ret_valid = {dut.u_core3.ret_valid, dut.u_core2.ret_valid, dut.u_core1.ret_valid, dut.u_core0.ret_valid};
   wire [CORES-1:0] ret_kind = {dut.u_core3.ret_kind, dut.u_core2.ret_kind, dut.u_core1.ret_kind, dut.u_core0.ret_kind};
+  wire [CORES-1:0][14:0] status = {
+    {dut.u_core3.sts_sequence, dut.u_core3.sts_iterations, dut.u_core3.sts_failed, dut.u_core3.sts_framing,
+     dut.u_core3.sts_fallback},
+    {dut.u_core2.sts_sequence, dut.u_core2.sts_iterations, dut.u_core2.sts_failed, dut.u_core2.sts_framing,
+     dut.u_core2.sts_fallback},
+    {dut.u_core1.sts_sequence, dut.u_core1.sts_iterations, dut.u_core1.sts_failed, dut.u_core1.sts_framing,
+     dut.u_core1.sts_fallback},
+    {dut.u_core0.sts_sequence, dut.u_core0.sts_iterations, dut.u_core0.sts_failed, dut.u_core0.sts_framing,
+     dut.u_core0.sts_fallback}};
 
   bit core_checking = 1'b0;
   bit fabric_checking = 1'b0;
@@ -135,6 +144,11 @@ module xcheck_tb;
       expect_known("ret_request", ret_request);
       expect_known("ret_valid", ret_valid);
       expect_known("ret_kind", ret_kind);
+      for (int core = 0; core < CORES; core++) begin
+        if (ret_request[core] === 1'b1) begin
+          expect_known($sformatf("u_core%0d sts_", core), status[core]);
+        end
+      end
       decoded += dec_valid === 1'b1 && dec_ready && dec_last === 1'b1;
       fallback += fb_valid === 1'b1 && fb_ready && fb_last === 1'b1;
     end

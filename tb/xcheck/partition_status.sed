@@ -1,0 +1,4 @@
+$!N
+s/(\([^()]*\)),\(\n *\.Y(sts_failed));\)/(xcheck_open),\2/
+P
+D

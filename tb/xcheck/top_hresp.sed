@@ -1,0 +1,4 @@
+$!N
+s/(\([^()]*\)),\(\n *\.Y(ahb_hresp));\)/(xcheck_open),\2/
+P
+D
