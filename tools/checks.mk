@@ -7,14 +7,24 @@ $(CHECKS)/netlists/%.v: $$(CHECK_ODB_$$*)
 	$(PNR) -no_init -exit $(@D)/$*.tcl > $(@D)/$*.log 2>&1 || { tail -5 $(@D)/$*.log; exit 1; }
 	mv $@.new $@
 
-# four-state reset simulation of the RTL
-.PHONY: xcheck
-xcheck:
-	mkdir -p $(XCHECK_DIR)
-	printf '%s\n' $(XCHECK_FILES) > $(XCHECK_DIR)/files.f
-	$(SIM) sim -f $(XCHECK_DIR)/files.f --top xcheck_tb --threads 4 > $(XCHECK_DIR)/sim.log 2>&1; \
-	  status=$$?; grep '^ERROR' $(XCHECK_DIR)/sim.log | head -20; grep '^xcheck:' $(XCHECK_DIR)/sim.log; \
-	  test $$status -eq 0 && test "$$(tail -n 1 $(XCHECK_DIR)/sim.log)" = "xcheck: PASS"
+# four-state reset simulation of each run, netlists without timing
+.PHONY: xcheck xcheck-rtl xcheck-core xcheck-top
+xcheck: xcheck-rtl xcheck-core xcheck-top
+
+define xcheck_sim
+$(call xcheck_prepare,$(1))
+$(SIM) sim -f $(XCHECK_DIR)/$(1)/files.f --top xcheck_tb $(2) --threads 4 > $(XCHECK_DIR)/$(1)/sim.log 2>&1; \
+  status=$$?; grep '^ERROR' $(XCHECK_DIR)/$(1)/sim.log | head -20; grep '^xcheck:' $(XCHECK_DIR)/$(1)/sim.log; \
+  if test $$status -eq 0 && test "$$(tail -n 1 $(XCHECK_DIR)/$(1)/sim.log)" = "xcheck: PASS"; \
+  then echo "xcheck-$(1): PASS"; else echo "xcheck-$(1): FAIL"; exit 1; fi
+endef
+
+xcheck-rtl:
+	$(call xcheck_sim,rtl,)
+xcheck-core: $$(XCHECK_NETLISTS_core)
+	$(call xcheck_sim,core,-nospecify)
+xcheck-top: $$(XCHECK_NETLISTS_top)
+	$(call xcheck_sim,top,-nospecify)
 
 # scan shift through every chain of each level, on the kit's cell models
 define scan_shift
