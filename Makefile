@@ -16,6 +16,8 @@ help:
 	@echo "make check-core-floorplan  the partition through global placement, held to the floorplan"
 	@echo "make early           early sign-off of both levels' constraints"
 	@echo "make own-checks      four-state reset, scan shift, Vt mix, outline and flat timing (CHECK_STAGE=6_final: routed)"
+	@echo "make xcheck          four-state reset runs of the RTL, the partition netlist under the RTL top and the top netlist"
+	@echo "make xcheck-fault    the netlist runs against planted faults, each of which must fail"
 	@echo "make signoff         both levels to GDS, their whole sign-off runs, the limit-4 drop runs and the own checks"
 	@echo "make handoff         GDS, LEF, Liberty by corner, netlist, SPEF and SDC by mode of both levels, with the activity, power and drop reports"
 	@echo "make view-check      the hand-off views held to the routed layouts and to sign-off"
@@ -137,7 +139,7 @@ signoff-workload4-top:
 	signoff run signoff/mussel_top.toml -j $(SIGNOFF_JOBS) -D workload=workload4 --only power,ir \
 	  --out $(SIGNOFF_OUT)/mussel_top_workload4
 signoff-own-routed:
-	$(MAKE) -k --no-print-directory xcheck scan-check vt-check outline-check CHECK_STAGE=6_final
+	$(MAKE) -k --no-print-directory xcheck xcheck-fault scan-check vt-check outline-check CHECK_STAGE=6_final
 signoff-floorplan-routed:
 	$(MAKE) -k --no-print-directory check-core-floorplan-routed check-top-floorplan-routed
 signoff-flat-routed:

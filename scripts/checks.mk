@@ -13,7 +13,7 @@ KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 .PHONY: own-checks vt-check outline-check
-own-checks: xcheck scan-check vt-check outline-check flat-timing
+own-checks: xcheck xcheck-fault scan-check vt-check outline-check flat-timing
 
 # vt mix of each level
 vt-check: $(CHECK_DEF_mussel_core) $(CHECK_DEF_mussel_top)
@@ -39,7 +39,6 @@ XCHECK_NETLISTS_top = $(CHECK_NETLIST_mussel_top) $(CHECK_NETLIST_mussel_core)
 XCHECK_FILES_rtl = $(XCHECK_RTL) $(XCHECK_MACROS) macros/cells/ICGx1_ASAP7_75t_L.v
 XCHECK_FILES_core = $(XCHECK_DIR)/core/cells.v $(XCHECK_RTL_TOP) $(XCHECK_MACROS) $(XCHECK_NETLISTS_core)
 XCHECK_FILES_top = $(XCHECK_DIR)/top/cells.v $(XCHECK_MACROS) $(XCHECK_NETLISTS_top)
-XCHECK_FILES = $(XCHECK_FILES_rtl) tb/xcheck/xcheck_tb.sv
 
 # the simulator's file list of each run, with the kit's cell models under the netlists
 define xcheck_prepare
