@@ -500,13 +500,14 @@ Resets
        number and the counters return to 0, and ``ch_ready``, ``dec_valid``
        and ``fb_valid`` go low. The core-domain configuration is marked
        invalid, and the register-block side of the configuration handshake
-       is reset too.
+       and its copies of the counters are reset too.
      - The register block (staged and live configuration, ``STATUS``) and the
        pass-through bus.
    * - ``hresetn`` alone
      - The register block, staged and live configuration included.
        ``commit_pending`` is set.
-     - Decoding, both outputs, the pass-through bus and the handshake. A
+     - Decoding, both outputs, the pass-through bus, the handshake and the
+       counters. A
        transfer in flight completes with the data loaded before the reset,
        and the next one carries the reset configuration.
 

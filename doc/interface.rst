@@ -117,7 +117,10 @@ synchronized reset is released it stays low until the configuration has been
 transferred from the register block (see `Configuration transfer`_). It is also
 low while the distributor's two input registers are full, which happens only
 when a word opens a frame and no core offers a free channel buffer. That word
-waits, one more word is taken behind it, and ``ch_ready`` then falls. For up
+waits, one more word is taken behind it, and ``ch_ready`` then falls. The
+waiting word has opened its frame, so the word behind it is checked at once.
+If that word carries ``ch_first`` or ``ch_last``, the waiting frame is dropped
+and counted without waiting for a core, and ``ch_ready`` rises again. For up
 to 16 cycles after a core has taken word 143 of a frame, or dropped one, it may
 offer no buffer although it has one free, and ``ch_ready`` can fall meanwhile
 when no other core offers one. Inside an accepted frame no core ever stalls the
@@ -129,7 +132,8 @@ Decoded output
 Every accepted frame leaves on the east edge, in the order of input, as 128
 words of 64 bits. Word *j* holds the final decisions of column block *j*, so
 the 128 words carry the 8,192 user bits. The 16 parity column blocks are not
-output here.
+output here. Once word 0 of a frame is offered, ``dec_valid`` stays high until
+word 127 has been taken.
 
 .. list-table::
    :header-rows: 1
@@ -399,7 +403,8 @@ a read of ``STATUS`` right after a commit returns ``commit_pending`` = 1.
      - Sum of the iterations of the frames output on ``dec_``.
 
 The counters are 32 bits wide, wrap, and are kept in the core domain, which
-resets them. Their values reach the register block with each configuration
+resets them. ``hresetn`` alone leaves them, and the copies that reads return,
+unchanged. Their values reach the register block with each configuration
 transfer, so while both clocks run a read returns a value that is at most
 100 ns old, except around a core reset. A counter reads zero once a transfer
 has completed after a core reset. Until that transfer has completed, a read
@@ -463,11 +468,13 @@ Resets
        configuration is marked invalid. After release, ``ch_ready`` rises only
        when a configuration transfer that started after the release has
        completed, so the first frame is decoded with the live configuration.
-       The distributor then waits for a word with ``ch_first``. The register
-       block is not affected.
+       The distributor then waits for a word with ``ch_first``. In the
+       register block only the handshake side and the counter copies follow
+       this reset.
    * - ``hresetn`` alone
      - The register block returns to its reset values, staged and live
-       configuration included, and ``commit_pending`` is set. The handshake
+       configuration included, and ``commit_pending`` is set. The counters
+       keep their values. The handshake
        carries on. A transfer in flight completes with the data that was
        loaded before the reset, and the next transfer carries the reset
        configuration, which clears ``commit_pending`` when it completes.

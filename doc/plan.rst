@@ -302,7 +302,10 @@ its ``framing`` bit and that copy on ``cfg_``, all of which the core takes with
 frame sends ``in_abort`` to its core, keeps its number for the next accepted
 frame, sets that frame's ``framing`` bit and counts one framing error. The
 distributor checks each word's flags before it forwards the word, so word 143
-of a dropped frame never reaches a core.
+of a dropped frame never reaches a core. A word 0 that waits for a core has
+opened its frame, so the skid register's word behind it is checked in the same
+way. A flag there drops the waiting frame at once, before any core has seen it,
+and a grant in that cycle is withheld.
 
 Output reorder
 ~~~~~~~~~~~~~~
@@ -320,6 +323,26 @@ the output read collide when both address the same memory in one cycle. The
 drain always wins, because it cannot stall. The output read yields the cycle,
 and a two-word prefetch keeps ``dec_valid`` high across the yield. Once both
 advance every cycle they fall into opposite phases and collide no more.
+
+The output queue holds six words, and a read is issued only while the words on
+the port, queued and in flight number at most six. A frame's word 0 leaves only
+once two words are queued. With ``dec_ready`` high the read then runs one word
+per cycle with two words queued, and the queue has room for a third. The read
+can stop inside a frame in two ways:
+
+- A drain starts in its phase. This happens at most once a drain, and costs one
+  queued word.
+- A pause of ``dec_ready`` finds three words queued. The read holds off one
+  issue, may resume in the drain's phase and yield once, and comes back to at
+  least two words queued.
+
+A pause with fewer than three words queued only adds one. Drains start at least
+149 cycles apart, so two drain starts within one frame's 128 words need at
+least 21 cycles of pause between them, which bring the queue back to two
+words. The queue therefore never runs empty inside a frame, and ``dec_valid``
+stays high until word 127 has been taken. With five words a pause with two
+queued would stop the read, and the yield after it and one drain start would
+empty the queue.
 
 The grant logic stands beside the reorder. Among the requests that the rules
 allow, the oldest frame wins, counted from the oldest frame not yet output. A
@@ -358,7 +381,9 @@ The AHB-Lite slave stands in the west band on ``hclk``. It holds the staged and
 live configuration, ``STATUS`` and the register-block side of the handshake.
 That side is reset by ``rst_n`` through a second reset synchronizer on
 ``hclk``, because the handshake belongs to the core domain's reset, and
-``hresetn`` leaves it running. Its transfer register and the core side's
+``hresetn`` leaves it running. The copies of the four counters that reads
+return follow the same reset, so a fabric reset leaves the counts as they
+are. Its transfer register and the core side's
 counter snapshot have no reset. The core-domain side of the handshake holds the
 configuration that drives ``cfg_`` and a flag that marks it valid, which
 ``rst_n`` clears. Only the request and the acknowledge pass through two-stage

@@ -64,6 +64,7 @@ module mussel_distributor (
   logic [1:0]   pick;
 
   logic         drop_open;
+  logic         drop_waiting;
   logic         starts;
   logic         start_bad;
   logic         start_go;
@@ -159,10 +160,14 @@ module mussel_distributor (
   assign drop_open = head_valid & open & (head_first | (head_last & ~count_last) | (count_last & ~head_last));
   assign starts = head_valid & head_first;
   assign start_bad = starts & head_last;
-  assign start_go = starts & ~head_last & any_free;
+  assign start_go = starts & ~head_last & any_free & ~drop_waiting;
   assign send_word = head_valid & open & ~head_first & ~drop_open;
   assign complete = send_word & count_last;
-  assign consume = head_valid & (~head_first | start_bad | start_go);
+  assign consume = head_valid & (~head_first | start_bad | start_go | drop_waiting);
+
+  // a word 0 waiting for a core has opened its frame, so the word behind it is checked at once.
+  // a first or last flag there drops the waiting frame, and a last word then follows it as a stray
+  assign drop_waiting = starts & ~head_last & skid_valid & (skid_first | skid_last);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -194,7 +199,7 @@ module mussel_distributor (
         next_sequence <= next_sequence + 8'd1;
         framing_flag <= 1'b0;
       end
-      else if (drop_open | start_bad) begin
+      else if (drop_open | start_bad | drop_waiting) begin
         framing_flag <= 1'b1;
       end
 
@@ -209,7 +214,7 @@ module mussel_distributor (
         end
       end
 
-      framing_errors <= {1'b0, drop_open} + {1'b0, start_bad};
+      framing_errors <= {1'b0, drop_open} + {1'b0, start_bad} + {1'b0, drop_waiting};
     end
   end
 

@@ -253,16 +253,17 @@ module mussel_register_block (
     transfer_threshold <= live_threshold;
   end
 
+  // the counts belong to the core domain, so their copies follow its reset too
   mussel_clock_gate u_count_gate (
     .clk         (hclk),
-    .rst_n       (hresetn),
+    .rst_n       (link_reset_n),
     .enable      (load),
     .test_enable (scan_en),
     .gated_clk   (count_clk)
   );
 
   always_ff @(posedge count_clk) begin
-    if (!hresetn) begin
+    if (!link_reset_n) begin
       frame_count <= '0;
       fail_count <= '0;
       framing_count <= '0;

@@ -155,7 +155,7 @@ module mussel_reorder (
 
   mussel_output_queue #(
     .WIDTH  (64),
-    .DEPTH  (5),
+    .DEPTH  (6),
     .START  (2),
     .STATUS (14)
   ) u_queue (
