@@ -8,8 +8,9 @@ help:
 	@echo "make ci              the checks that run on every landing (.ci/run)"
 	@echo "make model-check     base-matrix checks and the model's self-test"
 	@echo "make cases           regenerate tests/cases from the model"
-	@echo "make bench           the testbench's twelve runs on the RTL, with the gating monitors"
+	@echo "make bench           the testbench's thirteen runs on the RTL, with the gating monitors"
 	@echo "make gating-fault    the gating monitors against a planted mutant (mutant-equiv: a survivor's equivalence)"
+	@echo "make mended-faults   the runs that hold the tests of the top's mended faults, each fault planted back, must fail"
 	@echo "make synth-core      synthesis of mussel_core (synth-top for the top)"
 	@echo "make equiv-core      equivalence of the partition's netlist with its RTL (equiv-core-placed: after global placement)"
 	@echo "make core-place      the partition through detailed placement (top-place for the top)"
@@ -76,6 +77,22 @@ gating-fault:
 	  > $(GATING_FAULT)/runs.txt 2>&1 && { echo "gating-fault: the planted mutant passed"; exit 1; } || true
 	grep -m 1 'loop pipeline clock enabled while a finished frame waits' $(GATING_FAULT)/bench/drain_phase.log
 
+# the bench against the top's mended faults
+# each patch in tb/regressions brings one back in a copy of the RTL, and the
+# run that holds its test must fail with that test's message
+MENDED_FAULTS := build/mended_faults
+.PHONY: mended-faults
+mended-faults:
+	rm -rf $(MENDED_FAULTS)
+	mkdir -p $(MENDED_FAULTS)
+	cp -r rtl $(MENDED_FAULTS)/rtl
+	for fault in tb/regressions/*.patch; do patch -s -p1 -d $(MENDED_FAULTS) < $$fault || exit 1; done
+	BENCH_DIR=$(MENDED_FAULTS)/bench BENCH_RTL=$(MENDED_FAULTS)/rtl scripts/run_bench.sh reset_fabric drain_phase framing \
+	  > $(MENDED_FAULTS)/runs.txt 2>&1 && { echo "mended-faults: the runs passed on the faults"; exit 1; } || true
+	grep -m 1 'FRAME_COUNT reads 0 in transfer 1 after hresetn' $(MENDED_FAULTS)/bench/reset_fabric.log
+	grep -m 1 'dec_valid low after word .* before dec_last' $(MENDED_FAULTS)/bench/drain_phase.log
+	grep -m 1 'FRAMING_COUNT reads 0 450 cycles after a drop behind a waiting word 0' $(MENDED_FAULTS)/bench/framing.log
+
 # sign-off groups that need only the sources
 .PHONY: function-core function-top mutants-core mutants-top
 function-core: macro-views
@@ -104,7 +121,7 @@ ci:
 
 ci-function:
 	$(MAKE) --no-print-directory function-core function-top mutants-core mutants-top bench \
-	  gating-fault mutant-equiv
+	  gating-fault mended-faults mutant-equiv
 
 ci-layout:
 	$(MAKE) --no-print-directory check-core-floorplan

@@ -56,8 +56,7 @@ module mussel_tb;
 
   // what a counter may read after it
   localparam int COUNTS_RUNNING = 0;
-  localparam int COUNTS_RESET = 1;
-  localparam int COUNTS_ZERO = 2;
+  localparam int COUNTS_CORE_RESET = 1;
 
   typedef struct packed {
     logic [3:0] limit;
@@ -259,6 +258,7 @@ module mussel_tb;
   int dec_frame = 0;
   int dec_word = 0;
   bit dec_frame_reported = 1'b0;
+  bit dec_gap_reported = 1'b0;
   logic [127:0] fallback_words [0:FALLBACK_WORDS-1];
   int fallback_count = 0;
   int fallback_credits = 0;
@@ -294,6 +294,8 @@ module mussel_tb;
   bit fb_after_dec = 1'b0;
   int dec_pattern_step = 0;
   bit dec_pattern_sweep = 1'b0;
+  int dec_pause_word = NONE;
+  bit dec_paused = 1'b0;
 
   // pass-through
   int pass_mode = PASS_RANDOM;
@@ -330,6 +332,8 @@ module mussel_tb;
   string register_names [10] = '{"CTRL", "SEED", "THRESH0", "THRESH1", "COMMIT",
                                  "STATUS", "FRAME_COUNT", "FAIL_COUNT", "FRAMING_COUNT", "ITER_COUNT"};
   logic [31:0] read_only_before [5];
+  logic [31:0] reset_lowest [5];
+  logic [31:0] reset_highest [5];
   int map_ids [10];
   int write_id = 0;
   int next_id = 0;
@@ -671,6 +675,8 @@ module mussel_tb;
       dec_frame++;
       dec_word = 0;
       dec_frame_reported = 1'b0;
+      dec_gap_reported = 1'b0;
+      dec_paused = 1'b0;
       if (dec_pattern_sweep) begin
         next_dec_pattern();
       end
@@ -832,6 +838,8 @@ module mussel_tb;
     dec_frame = 0;
     dec_word = 0;
     dec_frame_reported = 1'b0;
+    dec_gap_reported = 1'b0;
+    dec_paused = 1'b0;
     fallback_count = 0;
     fallback_credits = 0;
     frame_open = 1'b0;
@@ -911,6 +919,11 @@ module mussel_tb;
       else if (dec_data !== dec_held_data || dec_last !== dec_held_last || dec_status !== dec_held_status) begin
         error("dec_ word changed while dec_ready was low");
       end
+    end
+    if (dec_word != 0 && dec_valid !== 1'b1 && !dec_gap_reported) begin
+      dec_gap_reported = 1'b1;
+      error($sformatf("dec_valid low after word %0d of sequence %0d was taken, before dec_last", dec_word - 1,
+                      frames[dec_frame].sequence_number));
     end
     if (fb_held) begin
       if (fb_valid !== 1'b1) begin
@@ -1027,7 +1040,13 @@ module mussel_tb;
 
     // next cycle
     drive_channel();
-    dec_ready <= ready_draw(dec_ready_pattern, dec_ready_period, dec_ready_percent);
+    if (dec_pause_word != NONE && dec_word == dec_pause_word && !dec_paused) begin
+      dec_ready <= 1'b0;
+      dec_paused = 1'b1;
+    end
+    else begin
+      dec_ready <= ready_draw(dec_ready_pattern, dec_ready_period, dec_ready_percent);
+    end
     fb_ready <= (!fb_after_dec || fallback_credits > 0) && ready_draw(16'hFFFF, 1, fb_ready_percent);
     if (pass_mode == PASS_INVERT) begin
       pt_in_valid <= 1'b1;
@@ -1495,9 +1514,9 @@ module mussel_tb;
     end
   endfunction
 
-  // A running counter may have moved on only by the frames that the bench has seen leave dec_.
-  // hresetn returns the counters to zero until the next configuration transfer brings them back,
-  // and no transfer runs in a core reset. STATUS is checked unless status is NONE.
+  // A counter may have moved on from its value before the write only by the frames that the bench
+  // has seen leave dec_, and hresetn alone leaves it. No transfer runs in a core reset, so there a
+  // counter reads zero or its count from before the reset. STATUS is checked unless status is NONE.
   function automatic void check_map_value(logic [11:0] address, logic [31:0] value, int status, int counts, string written);
     int r;
     logic [31:0] expected;
@@ -1505,13 +1524,11 @@ module mussel_tb;
     if (address >= REG_FRAME_COUNT) begin
       r = int'((address - REG_STATUS) / 4);
       highest = 32'(model_counter(r));
-      if (counts == COUNTS_ZERO) begin
-        if (value !== 32'd0) begin
-          error($sformatf("%s reads %0d %s, expected 0", register_names[address / 4], value, written));
+      if (counts == COUNTS_CORE_RESET) begin
+        if (value !== 32'd0 && ($isunknown(value) || value < reset_lowest[r] || value > reset_highest[r])) begin
+          error($sformatf("%s reads %0d %s, expected 0 or %0d to %0d", register_names[address / 4], value, written,
+                          reset_lowest[r], reset_highest[r]));
         end
-      end
-      else if (counts == COUNTS_RESET && value === 32'd0) begin
-        return;
       end
       else if ($isunknown(value) || value < read_only_before[r] || value > highest) begin
         error($sformatf("%s reads %0d %s, expected %0d to %0d", register_names[address / 4], value, written, read_only_before[r], highest));
@@ -1564,7 +1581,7 @@ module mussel_tb;
     end
   endtask
 
-  // zero would pass for a counter's reset value, so after hresetn a counter gets the complement
+  // a counter may read zero in a core reset, so after hresetn it is written with its complement
   function automatic logic [31:0] read_only_data(int r, int follow, bit after_reset);
     if (follow == FOLLOW_HELD && (r == 0 || !after_reset)) begin
       return 32'd0;
@@ -2152,6 +2169,30 @@ module mussel_tb;
     end
     finish_traffic(15000);
     check_counters();
+
+    // one-cycle resets with the bus idle keep every count, read from the first transfer after them
+    send_frame(FAIL, 0, 0);
+    send_words(CONVERGE, 4, 0, 60, 0, 60, 0);
+    send_frame(CONVERGE, 4, 0);
+    finish_traffic(15000);
+    check_counters();
+    for (int i = 0; i < 8; i++) begin
+      int ids [4];
+      wait_clk(11 * i);
+      fabric_reset(1);
+      for (int r = 0; r < 4; r++) begin
+        ids[r] = ahb_post(make_request(1'b0, read_only_address(r + 1), '0));
+      end
+      hresetn_next = 1'b1;
+      ahb_wait(ids[3]);
+      for (int r = 0; r < 4; r++) begin
+        if (ahb_result_data[ids[r] % 256] !== 32'(model_counter(r + 1))) begin
+          error($sformatf("%s reads %0d in transfer %0d after hresetn, expected %0d", register_names[6 + r],
+                          ahb_result_data[ids[r] % 256], r + 1, model_counter(r + 1)));
+        end
+      end
+    end
+    wait_commit_clear();
   endtask
 
   task automatic run_config();
@@ -2215,11 +2256,53 @@ module mussel_tb;
     read_only_writes();
   endtask
 
+  // Every core holds two frames at limit 15, so a word 0 sent 50 cycles after them waits for a
+  // core. The word behind it drops that frame, and FRAMING_COUNT is read 450 cycles later with
+  // nothing more offered.
+  task automatic drop_behind_waiting(bit first, bit last);
+    logic [31:0] count;
+    for (int f = 0; f < set_frames[FAIL]; f++) begin
+      send_frame(FAIL, f, 0);
+    end
+    send_words(FAIL, 0, 0, 0, 0, NONE, 50);
+    if (first) begin
+      send_words(FAIL, 1, 0, 0, 0, last ? 0 : NONE, 0);
+    end
+    else begin
+      send_words(FAIL, 0, 1, 1, NONE, 1, 0);
+    end
+    wait_sent(3000);
+    wait_clk(450);
+    ahb_read(REG_FRAMING_COUNT, count);
+    if (count !== 32'(model_framing_count)) begin
+      error($sformatf("FRAMING_COUNT reads %0d 450 cycles after a drop behind a waiting word 0, expected %0d", count, model_framing_count));
+    end
+    if (first && !last) begin
+      send_words(FAIL, 1, 1, BLOCKS - 1, NONE, BLOCKS - 1, 0);
+    end
+    finish_traffic(15000);
+  endtask
+
   task automatic run_framing();
-    max_cycles = 25000;
+    config_t long_frames;
+    max_cycles = 45000;
+    channel_idle_percent = 0;
+    set_receivers(100, 100);
+    power_on();
+
+    // ch_last, ch_first and both behind a word 0 that waits for a core
+    long_frames = set_config[EXTREME];
+    long_frames.fallback = 1'b0;
+    ahb_configure(long_frames);
+    ahb_commit();
+    drop_behind_waiting(1'b0, 1'b1);
+    drop_behind_waiting(1'b1, 1'b0);
+    drop_behind_waiting(1'b1, 1'b1);
+    ahb_configure(RESET_CONFIG);
+    ahb_commit();
+
     channel_idle_percent = 5;
     set_receivers(70, 100);
-    power_on();
     send_frame(CONVERGE, 0, 0);
 
     // ch_last early, then the rest of that frame without ch_first
@@ -2254,8 +2337,8 @@ module mussel_tb;
       send_frame(CONVERGE, f, 0);
     end
     finish_traffic(15000);
-    if (model_framing_count != 9 || frames.size() != 11) begin
-      error($sformatf("the bench counted %0d dropped and %0d accepted frames, expected 9 and 11", model_framing_count, frames.size()));
+    if (model_framing_count != 13 || frames.size() != 36) begin
+      error($sformatf("the bench counted %0d dropped and %0d accepted frames, expected 13 and 36", model_framing_count, frames.size()));
     end
     check_counters();
   endtask
@@ -2356,7 +2439,7 @@ module mussel_tb;
         data = read_only_data(r, follow, 1'b1);
         post_read_only_write(r, data, follow, next);
         hresetn_next = 1'b1;
-        check_read_only_write(r, data, (next == NEXT_COMMIT) ? 1 : NONE, COUNTS_RESET, "in the first cycle after hresetn");
+        check_read_only_write(r, data, (next == NEXT_COMMIT) ? 1 : NONE, COUNTS_RUNNING, "in the first cycle after hresetn");
         wait_commit_clear();
       end
     end
@@ -2391,13 +2474,17 @@ module mussel_tb;
     end
     check_counters();
 
-    // no configuration transfer runs in a core reset, so after hresetn STATUS stays set and every
-    // counter reads zero
+    // no configuration transfer runs in a core reset, so after hresetn STATUS stays set
     for (int f = 0; f < 8; f++) begin
       send_frame(CONVERGE, f, 0);
     end
     accepted = frames_accepted;
     wait_accepted(accepted + 2, 6000);
+    sample_read_only();
+    reset_lowest = read_only_before;
+    for (int r = 1; r < 5; r++) begin
+      reset_highest[r] = 32'(model_counter(r));
+    end
     core_reset_start();
     repeat (8) @(negedge hclk);
     for (int r = 0; r < 5; r++) begin
@@ -2408,7 +2495,7 @@ module mussel_tb;
         data = read_only_data(r, follow, 1'b1);
         post_read_only_write(r, data, follow, next);
         hresetn_next = 1'b1;
-        check_read_only_write(r, data, 1, COUNTS_ZERO, "in the first cycle after hresetn, during a core reset");
+        check_read_only_write(r, data, 1, COUNTS_CORE_RESET, "in the first cycle after hresetn, during a core reset");
       end
     end
     core_reset_end();
@@ -2474,6 +2561,22 @@ module mussel_tb;
     end
     send_frame(CONVERGE, two[0], 0);
     finish_traffic(15000);
+    check_counters();
+
+    // A backlog behind dec_ready low leaves a drain running when each frame's read starts, and
+    // frames 161 cycles apart start successive drains in opposite phases of the read. dec_ready
+    // then falls for one cycle at word 5 of every frame.
+    for (int hold = 550; hold <= 750; hold += 100) begin
+      set_receivers(0, 100);
+      for (int i = 0; i < 6; i++) begin
+        send_frame(MIXED, quick[i], (i == 0) ? 0 : 17);
+      end
+      wait_clk(hold);
+      set_receivers(100, 100);
+      dec_pause_word = 5;
+      finish_traffic(15000);
+      dec_pause_word = NONE;
+    end
     check_counters();
   endtask
 
