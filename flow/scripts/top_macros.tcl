@@ -115,6 +115,52 @@ foreach {name patterns columns} $bands {
     }
   }
 
+  # Logic that synthesis names _N_ carries no unit name. Kept out of the east
+  # band, the drain control's and the fallback buffer's logic piled up against
+  # the fence at the channel's east end, where detailed routing left 109
+  # markers. A cell without a unit name joins the band when its signal nets
+  # reach the band's cells within three such cells and reach no other named
+  # cell. Nets of more than 32 pins (selects, enables) do not count.
+  if {$name eq "east_band"} {
+    set joined [dict create]
+    foreach inst $members {
+      dict set joined [$inst getName] 1
+    }
+    for {set step 0} {$step < 3} {incr step} {
+      set added {}
+      foreach inst [$block getInsts] {
+        set inst_name [$inst getName]
+        if {![string match {_*} $inst_name] || [dict exists $joined $inst_name]} continue
+        set reach 0
+        set foreign 0
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 32} continue
+          foreach other [$net getITerms] {
+            set other_inst [$other getInst]
+            set other_name [$other_inst getName]
+            if {$other_name eq $inst_name || [string match {_*} $other_name] && ![dict exists $joined $other_name]} continue
+            if {[dict exists $joined $other_name]} {
+              set reach 1
+            } elseif {[[$other_inst getMaster] getType] ne "BLOCK"} {
+              set foreign 1
+            }
+          }
+        }
+        if {$reach && !$foreign} {
+          lappend added $inst
+        }
+      }
+      foreach inst $added {
+        dict set joined [$inst getName] 1
+        dict set fenced [$inst getName] 1
+        lappend members $inst
+        set area [expr {$area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / double($dbu) / $dbu}]
+      }
+      utl::info FLW 926 "east_band: [llength $added] cells without a unit name join at step [expr {$step + 1}]"
+    }
+  }
+
   lassign $columns left right
   if {[llength $members] == 0} {
     utl::error FLW 925 "fence $name has no cells"
