@@ -545,8 +545,11 @@ are the only ones off the scan chains.
      - ``dec_valid`` and ``fb_valid``, in the east band
 
 Each partition registers its ``rst_n`` once more and leaves reset one cycle
-after its pin rises. The pass-through stages, the register block's transfer
-register and the counter snapshot have no reset.
+after its pin rises. The register block's copies of the four counters take
+``u_link_reset_sync``'s output through two more flops on ``hclk``, so their
+reset starts two ``hclk`` edges after ``rst_n`` falls, on an edge. The
+pass-through stages, the register block's transfer register and the counter
+snapshot have no reset.
 
 Scan
 ----

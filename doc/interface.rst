@@ -133,7 +133,7 @@ Every accepted frame leaves on the east edge, in the order of input, as 128
 words of 64 bits. Word *j* holds the final decisions of column block *j*, so
 the 128 words carry the 8,192 user bits. The 16 parity column blocks are not
 output here. Once word 0 of a frame is offered, ``dec_valid`` stays high until
-word 127 has been taken.
+word 127 has been taken, unless ``rst_n`` falls meanwhile.
 
 .. list-table::
    :header-rows: 1
@@ -403,8 +403,8 @@ a read of ``STATUS`` right after a commit returns ``commit_pending`` = 1.
      - Sum of the iterations of the frames output on ``dec_``.
 
 The counters are 32 bits wide, wrap, and are kept in the core domain, which
-resets them. ``hresetn`` alone leaves them, and the copies that reads return,
-unchanged. Their values reach the register block with each configuration
+resets them. Their reset value of 0 is that of ``rst_n``. ``hresetn`` alone
+leaves them, and the copies that reads return, unchanged. Their values reach the register block with each configuration
 transfer, so while both clocks run a read returns a value that is at most
 100 ns old, except around a core reset. A counter reads zero once a transfer
 has completed after a core reset. Until that transfer has completed, a read

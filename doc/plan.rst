@@ -383,7 +383,9 @@ That side is reset by ``rst_n`` through a second reset synchronizer on
 ``hclk``, because the handshake belongs to the core domain's reset, and
 ``hresetn`` leaves it running. The copies of the four counters that reads
 return follow the same reset, so a fabric reset leaves the counts as they
-are. Its transfer register and the core side's
+are. That reset falls at once with ``rst_n``, and it reaches the copies through
+two more flops, so that it never meets a copy inside its setup window and
+leaves some bits cleared and others not. Its transfer register and the core side's
 counter snapshot have no reset. The core-domain side of the handshake holds the
 configuration that drives ``cfg_`` and a flag that marks it valid, which
 ``rst_n`` clears. Only the request and the acknowledge pass through two-stage
@@ -748,6 +750,11 @@ them on M6.
 
 The top's boundary registers for the partition ports stand with their units in
 the bands, and the horizontal channel holds only wires and their repeaters.
+Synthesis leaves much of the east units' logic without a unit name. A cell
+without one joins the east band's fence when its nets reach the band's cells
+within three such cells and reach no other unit, so that this logic does not
+pile up against the fence at the channel's east end, where the return buses
+turn into the band.
 
 .. list-table::
    :header-rows: 1

@@ -73,6 +73,7 @@ module mussel_register_block (
   logic        commit_pending_next;
   logic        carries_commit;
 
+  logic        count_reset_n;
   logic [31:0] frame_count;
   logic [31:0] fail_count;
   logic [31:0] framing_count;
@@ -253,17 +254,28 @@ module mussel_register_block (
     transfer_threshold <= live_threshold;
   end
 
-  // the counts belong to the core domain, so their copies follow its reset too
+  // the counts belong to the core domain, so their copies follow its reset too.
+  // link_reset_n falls at once with rst_n and passes two flops first, because a
+  // reset inside the setup window could clear some bits of a copy and not others
+  mussel_sync #(
+    .WIDTH (1)
+  ) u_count_reset_sync (
+    .clk   (hclk),
+    .rst_n (1'b1),
+    .d     (link_reset_n),
+    .q     (count_reset_n)
+  );
+
   mussel_clock_gate u_count_gate (
     .clk         (hclk),
-    .rst_n       (link_reset_n),
+    .rst_n       (count_reset_n),
     .enable      (load),
     .test_enable (scan_en),
     .gated_clk   (count_clk)
   );
 
   always_ff @(posedge count_clk) begin
-    if (!link_reset_n) begin
+    if (!count_reset_n) begin
       frame_count <= '0;
       fail_count <= '0;
       framing_count <= '0;
