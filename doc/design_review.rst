@@ -17,7 +17,10 @@ review of the change that mended them, and rows 83 to 89 the faults that the
 release rehearsal found in the top's clock entry (``runs/`` 18) and the review
 of the fixes tried. Rows 90 to 97 hold the review of the fix that closed those
 two faults, and rows 98 to 119 the faults that sign-off found in the layouts
-that followed, with the review of their fixes (``runs/`` 19).
+that followed, with the review of their fixes (``runs/`` 19). Rows 120 to 125
+hold the review of the top's three mends of ``runs/`` 20 (the counter copies'
+reset, the output queue's depth and the word behind a waiting word 0), and
+row 126 the fault that their first layout showed.
 
 In the last column, a name in code type such as ``mixed`` is a run of the
 top-level testbench, started as ``+test=mixed``. Sign-off checks are named as
@@ -756,4 +759,59 @@ floorplan check are the project's own scripts.
 |     |          | first release attempt (same DEF 24da5111). The | The top's views lie within 3.4, 3.6 and  |                          |
 |     |          | views are written from the flow's one          | 3.6 ps at SS, TT and FF, the ``ahb_``    |                          |
 |     |          | extraction, sign-off extracts each corner.     | ports within 0.3 ps.                     |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| **Review of the top's three mends (runs/20)**                                                                                         |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 120 | Medium   | The bench accepted a counter reading 0 in the  | The zero allowance is gone from          | ``reset_fabric``,        |
+|     |          | first transfer after hresetn alone, which the  | ro_write's check, and reset_fabric reads | ``ro_write``,            |
+|     |          | Register map now forbids: with the copies back | the four counters in the first four      | ``config``, ``make       |
+|     |          | on hresetn all 13 runs passed, and a read of   | transfers after eight one-cycle resets.  | mended-faults``          |
+|     |          | FRAME_COUNT after a one-cycle hresetn returned | With the copies on hresetn both fail     |                          |
+|     |          | 0 for 9.                                       | ("FRAME_COUNT reads 0 in transfer 1      |                          |
+|     |          |                                                | after hresetn, expected 22").            |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 121 | Medium   | No check held dec_valid high from word 0 to    | Every run now checks dec_valid from word | every run,               |
+|     |          | word 127, and no run reached the case: with    | 0 to dec_last, and drain_phase ends with | ``drain_phase``, ``make  |
+|     |          | the output queue cut to 3 words drain_phase    | frames behind a backlog and a one-cycle  | mended-faults``          |
+|     |          | passed while dec_valid fell 1,044 times inside | pause at word 5 of each. With 5 words it |                          |
+|     |          | frames. A harness of the reorder alone, with   | fails in 5 frames. The same harness at 6 |                          |
+|     |          | drains at least 149 cycles apart, copies and   | words passed over 1,000 runs of 60 to    |                          |
+|     |          | one-cycle pauses, failed 62 of 200 runs at 5   | 150 frames (the review's own harness,    |                          |
+|     |          | words.                                         | not kept in the project).                |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 122 | Medium   | No run put a flagged word behind a waiting     | framing now sends ch_last, ch_first and  | ``framing``, ``make      |
+|     |          | word 0: with the new drop tied off all 13 runs | both behind a waiting word 0 with every  | mended-faults``          |
+|     |          | passed, since the count came right once a core | core busy, and reads FRAMING_COUNT 450   |                          |
+|     |          | freed.                                         | cycles later (1, 2 and 4). That ch_ready |                          |
+|     |          |                                                | rises within two cycles of the drop is   |                          |
+|     |          |                                                | not checked on its own.                  |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 123 | Low      | The Register map gives the counters a reset    | The Register map now says that the value | ``reset_fabric``,        |
+|     |          | value of 0, which after hresetn alone no       | is that of rst_n, and the Resets table   | ``converge``             |
+|     |          | longer holds.                                  | says that hresetn alone leaves the       |                          |
+|     |          |                                                | counters.                                |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 124 | Low      | The new sentence that dec_valid stays high to  | The sentence now excepts rst_n, as the   | ``reset_core``           |
+|     |          | word 127 had no exception for a core reset,    | bench's check does.                      |                          |
+|     |          | which reset_core applies in mid-frame.         |                                          |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 125 | Medium   | link_reset_n falls with rst_n at once, not on  | The copies take the reset through two    | ``ro_write`` (reads in a |
+|     |          | an hclk edge, and now resets the 128           | more flops on hclk (u_count_reset_sync), | core reset), sign-off    |
+|     |          | counter-copy flops. A fall inside their setup  | so it reaches them on an edge two cycles | ``crossings``            |
+|     |          | window can clear some bits of a copy and not   | after rst_n falls, while they still hold |                          |
+|     |          | others, and a read in that cycle returns       | the old count. Reasoned from the RTL; a  |                          |
+|     |          | neither the old count nor zero.                | zero-delay simulation cannot show the    |                          |
+|     |          |                                                | setup window.                            |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| **Layout of the mends**                                                                                                               |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 126 | High     | With the output queue of six words the top's   | Such a cell now joins the east band's    | sign-off ``routing``,    |
+|     |          | detailed route left 109 markers after 14       | fence when its nets reach the band's     | ``drc``, runs/20         |
+|     |          | rounds at the channel's east end, x 225 to 239 | cells within three such cells and no     |                          |
+|     |          | um, and the ECO refused the shorts. About 700  | other unit (2,111 cells). Tightest area  |                          |
+|     |          | cells of the drain control's and the fallback  | 105% (was 140%), 0 markers after         |                          |
+|     |          | buffer's logic without a unit name lay packed  | detailed routing. Routing every net      |                          |
+|     |          | against the east band's fence there.           | again after the repairs was tried and    |                          |
+|     |          |                                                | dropped: it left 143% and moved the      |                          |
+|     |          |                                                | clock's routes.                          |                          |
 +-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
