@@ -796,8 +796,8 @@ floorplan check are the project's own scripts.
 |     |          | which reset_core applies in mid-frame.         |                                          |                          |
 +-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
 | 125 | Medium   | link_reset_n falls with rst_n at once, not on  | The copies take the reset through two    | ``ro_write`` (reads in a |
-|     |          | an hclk edge, and now resets the 128           | more flops on hclk (u_count_reset_sync), | core reset), sign-off    |
-|     |          | counter-copy flops. A fall inside their setup  | so it reaches them on an edge two cycles | ``crossings``            |
+|     |          | an hclk edge, and now resets the 128           | more flops on hclk (u_count_reset_sync), | core reset)              |
+|     |          | counter-copy flops. A fall inside their setup  | so it reaches them on an edge two cycles |                          |
 |     |          | window can clear some bits of a copy and not   | after rst_n falls, while they still hold |                          |
 |     |          | others, and a read in that cycle returns       | the old count. Reasoned from the RTL; a  |                          |
 |     |          | neither the old count nor zero.                | zero-delay simulation cannot show the    |                          |

@@ -11,7 +11,9 @@ floorplan and budgets are derived in :doc:`plan`.
 The figures below come from the sign-off of commit d6b7cba (release 1.1) from
 a clean checkout, recorded as run 15 in ``runs/``, unless another source is
 named. Figures of the partition alone equal those of run 12, since its layout
-is unchanged.
+is unchanged. The top laid out from the present RTL (run 20) has not yet been
+handed off: its scan chains, views and drop differ from the figures below, and
+run 20 gives its sign-off figures.
 Every power and drop figure, and every timing figure of a path to or from an
 SRAM, rests on the SRAM abstracts and is an estimate (see `SRAMs`_).
 
@@ -1051,9 +1053,10 @@ The groups' places are in the hand-off DEF and netlist. The partition's
 spares can be used only in a new layout of the partition, whose GDS, LEF and
 Liberty the top then takes again.
 
-A metal-only change at the top follows the pattern of release 1.2's ECO
-(``make top-eco``, see :doc:`plan`, Metal-only changes). The RTL and bench
-changes stand as patches in ``eco/``. ``flow/scripts/eco_spares.tcl`` finds
+A metal-only change at the top follows the pattern of the ECO first made for
+release 1.2 (``make top-eco`` at commit 1584864, see :doc:`plan`, Metal-only
+changes), whose change is now in the RTL. The RTL and bench changes stand as
+patches in ``eco/``. ``flow/scripts/eco_spares.tcl`` finds
 the changed flops and the port signals by query on the routed base database,
 takes the spares nearest the flops, reconnects their inputs from the tie net
 to the logic, gives the flops their new D nets (at the input of a hold buffer

@@ -4,93 +4,85 @@ Releases
 Release 1.2 (in preparation)
 ----------------------------
 
-Release 1.2 is not yet made: no clean ``make release`` has passed for it.
-It will hold the RTL of
-releases 1.0 and 1.1 (frozen since commit 28cfa8d), spare cells in the base
-layers of both levels, and one functional change made as a metal-only ECO on
-the routed top: a write to a read-only register (``STATUS``,
-``FRAME_COUNT``, ``FAIL_COUNT``, ``FRAMING_COUNT``, ``ITER_COUNT``, offsets
-0x14 to 0x24) now gets the two-cycle ERROR response and has no effect. The
-top that release 1.2 hands over is the ECO'd layout; its base layout, like
-release 1.1, ignores such writes. The changes so far:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Change
-     - Effect (``runs/`` 16, 17 and 18)
-   * - Spare groups in both levels (``flow/scripts/spare_cells.tcl``):
-       17 groups of 15 cells in the partition, 48 groups of 14 at the top (no
-       flop there), every row point within 30 um of a group, none within
-       12 um of the top's centre crossing. FIRM, dont_touch, tied through
-       their own ``TIELOx1``, outputs open, out of the scan chains.
-     - 255 spares in each partition (0.9% of its cells) and 672 at the top;
-       1,692 in the block (1.3%). The partition's utilization is 49.3%.
-   * - The ECO's RTL and bench changes as patches (``eco/``), applied to a
-       copy by ``make eco-sources``; a new bench run ``ro_write``, whose
-       checks also run in ``config``.
-     - ``ro_write`` and ``config`` fail on the base RTL at the first ERROR
-       check and pass on the patched RTL (``make eco-bench-base``,
-       ``make eco-bench``).
-   * - The metal-only ECO (``make top-eco``): 12 spares connected on the
-       routed base top, 26 nets routed again on M2 to M5, every other net
-       held.
-     - No cell added, removed, resized or moved; 26 nets rerouted; V0 and
-       every layer from V5 up unchanged (sign-off ``frozen``).
-   * - Sign-off configuration ``mussel_top_eco`` with ``[frozen]`` and goals;
-       ``make signoff`` signs off the partition, the base top and the ECO'd
-       top; ``make handoff`` writes the top's views from the ECO'd layout.
-     - See below.
-
-A rehearsal of ``make release`` in the working tree (``runs/`` 18) found two
-faults of the top's clock entry in the layout with spares: the ``clk`` trunk
-read 4.18 ohm/um against its rule of 4.0, and the tree builder hung seven
-``hclk`` buffers on the ``hclk`` pin net, so the top's ``ahb_`` views lay up to
-6.8 ps from sign-off. Their fixes, and the faults that sign-off then found on
-the top, changed the top's layout (``runs/`` 19):
+Release 1.2 is not yet made: no clean ``make release`` has passed for it. It
+holds the partition's RTL of releases 1.0 and 1.1 and a changed top: a write
+to a read-only register (``STATUS``, ``FRAME_COUNT``, ``FAIL_COUNT``,
+``FRAMING_COUNT``, ``ITER_COUNT``, offsets 0x14 to 0x24) gets the two-cycle
+ERROR response and has no effect, and three faults of the top that broke the
+interface specification on legal inputs are mended. Both levels carry spare
+cells in their base layers. The ERROR response was first made as a metal-only
+ECO on the routed top (``runs/`` 17 to 19). It is now part of ``rtl/``, and the
+ECO's scripts and patches stay in the tree outside the build and CI; they run
+at commit 1584864 (``make top-eco``). The changes:
 
 .. list-table::
    :header-rows: 1
 
    * - Change
      - Effect
+   * - Spare groups in both levels (``flow/scripts/spare_cells.tcl``):
+       17 groups of 15 cells in the partition, 48 groups of 14 at the top (no
+       flop there), every row point within 30 um of a group, none within
+       12 um of the top's centre crossing. FIRM, dont_touch, tied through
+       their own ``TIELOx1``, outputs open, out of the scan chains.
+     - 255 spares in each partition (0.9% of its cells) and 672 at the top;
+       1,692 in the block (1.3%). The partition's utilization is 49.3%
+       (``runs/`` 16).
+   * - Writes to read-only registers answered with ERROR; bench run
+       ``ro_write``, whose checks also run in ``config``.
+     - ``ro_write`` and ``config`` fail on release 1.1's RTL and pass.
+   * - The register block's copies of the counters follow the core reset,
+       through two flops on ``hclk``, instead of ``hresetn``.
+     - A read right after ``hresetn`` alone returns the count, not 0
+       (``reset_fabric``, ``ro_write``).
+   * - The reorder's output queue holds six words instead of five.
+     - ``dec_valid`` stays high from word 0 to word 127 of a frame
+       (every run's check, ``drain_phase``).
+   * - The distributor checks the word behind a word 0 that waits for a core.
+     - A frame dropped there is counted at once, not after a core frees
+       (``framing``).
    * - The trunk's non-default rule covers M6, the layer of its jogs, and
        ``hclk`` gets an entry buffer at its pin (``hclk_entry``).
-     - Trunk 3.90 ohm/um with 99% on M7; ``hclk`` pin net 0.4 um with two
-       pins.
+     - ``clk`` trunk 3.90 ohm/um with 99% on M7; ``hclk`` pin net 0.4 um with
+       two pins (``runs/`` 19).
    * - The pass-through's output registers have a fence of their own at the
        south edge, so the repeaters of its 210 um wires find free rows in
        the channel.
-     - About 100 repair buffers at the crossing instead of 950; the top's
-       drop 1.08% instead of 1.749%.
+     - About 100 repair buffers at the crossing instead of 950; the drop
+       there 1.08% instead of 1.749% (``runs/`` 19).
    * - A clock gate whose registers lie more than 20 ps after the mean takes
        its clock one level up the tree.
      - The reorder queue's status registers within the port skew bound
-       (49.4 ps before, 47.05 ps allowed).
+       (``runs/`` 19).
    * - The layout repairs the hold of the pass-through's input paths 12 ps
        beyond sign-off's constraints.
-     - Flat hold +4.9 ps at FF instead of -6.6 ps.
-   * - The metal-only ECO routes on M2 to M5, and takes a port signal routed
-       above that after one of its hold buffers.
-     - The ECO applies to the new base; ``[frozen]`` holds V0 and every layer
-       from V5 up.
+     - Flat hold positive at FF (``runs/`` 19).
+   * - Logic without a unit name joins the east band's fence when it reaches
+       only the band's units.
+     - The channel's east end no longer crowds: detailed routing ends with
+       no marker (``runs/`` 20).
 
-A rehearsal of ``make handoff`` and ``make view-check`` on the new top put
-its views within 3.6 ps of sign-off at every corner, the ``ahb_`` ports within
-0.3 ps, but the partition's views 5.1 ps off at SS on the ``in_`` ports' setup,
-over the 5 ps tolerance (3.6 ps in release 1.1). That miss is open, and the
-clean release run is still to come.
+The top was laid out again from the present RTL (final DEF de7cec24) beside
+the partition of 24da5111, and ``make signoff`` passed every step on it
+(``runs/`` 20): SIGNOFF PASS under ``--release`` for the partition (29 checks)
+and the top (30 checks), and every own check. Setup at SS is +81.3 ps at the
+top and +91.0 ps flat, hold at FF +9.3 ps and +4.3 ps flat, flat clock skew
+85.4 to 90.2 ps, and the top's drop 0.92% (VDD) and 1.14% (VSS), 0.93% and
+1.14% on the limit-4 workload (estimates).
 
-Against release 1.1, the top of row 40 gives away setup for its spares and
-fences: its setup slack falls from +65.3 to +39.6 ps at SS and flat setup from
-+62.7 to +38.3 ps, and flat skew rises from 40.6, 50.5 and 55.2 ps to 86.7,
-83.4 and 80.9 ps at SS, TT and FF, within the 100 ps target. Hold rises from
-+5.0 to +8.7 ps at the top and from +3.6 to +4.9 ps flat. The partition keeps
-its figures. ``runs/`` 16 and 19 give the tables and causes.
+A rehearsal of ``make handoff`` and ``make view-check`` on the top of
+``runs/`` 19 put the partition's views 5.1 ps off sign-off at SS on the
+``in_`` ports' setup, over the 5 ps tolerance (3.6 ps in release 1.1). The
+partition's views are written from the flow's one extraction, while sign-off
+extracts each corner. That miss is open (design review row 119), and the clean
+release run is still to come.
 
 Listed weaknesses so far:
 
-* The flat skew of 81 to 87 ps leaves 13 ps of the 100 ps target, against 45
+* The top's ``clk`` port registers lie within 44.1 ps of their mean at SS,
+  2.9 ps inside the 47.05 ps bound; a layout one step earlier failed it by
+  2.4 ps at FF (``runs/`` 20).
+* The flat skew of 85 to 90 ps leaves 10 ps of the 100 ps target, against 45
   ps in release 1.1.
 * The top's groups carry no flop, so a top fix that needs one more register
   bit is a base-layer change. A spare flop in each group doubled the top's

@@ -420,6 +420,48 @@ figure that rests on the SRAM abstracts (typical view only) is an estimate.
      - 0
      - top 903fb506, ECO'd 1ca19535; the partition's views 5.1 ps off at SS
      - `Release 1.2: clock entry and the crossing <19_clock_entry_and_crossing.rst>`_
+   * - 41
+     - ``mussel_top``
+     - the three mends (output queue of six words); detailed routing failed
+     - +18.4 (global route)
+     - 0
+     - -28.2 (global route)
+     - tightest 140%
+     - 109
+     - channel's east end crowded by logic without a unit name
+     - `The top's three mends and its new layout <20_top_mends.rst>`_
+   * - 42
+     - ``mussel_top``
+     - row 41 with every net routed again after the repairs; dropped
+     - -74.5 (global route)
+     - –
+     - -22.6 (extracted)
+     - tightest 143%
+     - 180 in the ECO
+     - clock routes moved, 941 hold buffers
+     - `The top's three mends and its new layout <20_top_mends.rst>`_
+   * - 43
+     - ``mussel_top``
+     - logic without a unit name joins the east band; whole sign-off stopped
+       before ``drc``
+     - +82.8 (flow)
+     - 0
+     - +10.1 (flow)
+     - tightest 105%
+     - 0
+     - 9277f3b2; ``clocks`` failed, port skew 49.4 ps (FF)
+     - `The top's three mends and its new layout <20_top_mends.rst>`_
+   * - 44
+     - both levels
+     - counter copies' reset through two flops; ``make signoff`` (whole
+       runs under ``--release``)
+     - +81.3 (sign-off), +91.0 flat
+     - 0
+     - +9.3 (FF), +4.3 flat
+     - tightest 108%
+     - 0
+     - top de7cec24, partition 24da5111; SIGNOFF PASS at both levels
+     - `The top's three mends and its new layout <20_top_mends.rst>`_
 
 Overflow and DRC are not measured before routing. Hold is repaired after the
 clock tree and again in the ECO stage. DRC is the router's count after the ECO
