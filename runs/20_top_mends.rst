@@ -24,7 +24,7 @@ Mends and tests
      - The register block's copies of the four counters were reset by
        ``hresetn`` and loaded again only at the next configuration transfer.
        They now follow the core reset (04ab5bc), through two more flops on
-       ``hclk`` so that it meets them on an edge (91b25f5).
+       ``hclk`` so that it meets them on an edge (d5356b7).
      - ``reset_fabric`` reads the four counters in the first four transfers
        after eight one-cycle resets; ``ro_write`` and ``config`` no longer
        accept 0 there. ``FRAME_COUNT reads 0 in transfer 1 after hresetn,
@@ -52,7 +52,7 @@ Mends and tests
 with those messages. On the mended RTL ``make bench`` passes 13 of 13 runs in
 8.9 s. The review of the mends (design review rows 120 to 125) found the
 bench unable to fail on any of them before the tests above were written, and
-the copies' reset falling off an ``hclk`` edge, which 91b25f5 mends.
+the copies' reset falling off an ``hclk`` edge, which d5356b7 mends.
 Synthesis gives the top 8,656 cells (8,592 in release 1.1).
 
 Layout
@@ -121,7 +121,7 @@ of 157 um::
      - 9277f3b2
      - de7cec24
 
-Row 44 is the RTL of 91b25f5. Its layout came out the same from two builds in
+Row 44 is the RTL of d5356b7. Its layout came out the same from two builds in
 separate checkouts.
 
 A whole sign-off of row 43 (stopped before ``drc`` and ``mutants``) passed
@@ -148,7 +148,7 @@ Sign-off
 Whole runs with ``--record`` on row 44 wrote ``runs/signoff.csv``: the
 partition passed (28 checks, its figures unchanged), the top passed 28 and
 failed ``levels`` only, because the partition's run then on record predated
-91b25f5. ``make signoff`` then passed every step::
+d5356b7. ``make signoff`` then passed every step::
 
   SIGNOFF PASS mussel_core: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
   SIGNOFF PASS mussel_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
