@@ -1086,17 +1086,15 @@ rerouted. Its ``equiv`` compares the layout with the patched RTL resynthesized
      - ``build/mussel_core/final`` (results ``base``)
      - ``build/signoff/mussel_core``
    * - ``mussel_top``
-     - ``build/mussel_top_eco/final`` (results ``eco``, the base layout after
-       its metal-only ECO)
-     - ``build/signoff/mussel_top_eco``
+     - ``build/mussel_top/final`` (results ``base``)
+     - ``build/signoff/mussel_top``
 
 Hand-off files
 --------------
 
 ``make handoff`` writes the views of each level into
 ``build/handoff/LEVEL`` (``mussel_top`` and ``mussel_core``) from the routed
-databases, the top's from the ECO'd layout, with
-``flow/scripts/handoff_views.tcl``. The partition's LEF and
+databases of both levels, with ``flow/scripts/handoff_views.tcl``. The partition's LEF and
 Liberty are copies of the views that the top's layout and sign-off read.
 Beside the views, each folder holds the power-virus activity and the power and
 drop results of both sign-off workloads, the run at an iteration limit of 8
