@@ -84,22 +84,40 @@ ECO_SCRIPTS_mussel_top := $(addprefix $(LAYOUT_HOME)/flow/scripts/,eco_clock_bal
 $(eval $(call layout_stages,mussel_core,$(CORE_RESULTS)))
 
 # the routed partition's abstract and timing models for the top, each model
-# written in a session with its corner alone
+# written in a session with its corner alone, on sign-off's extraction of that
+# corner: the flow's own extraction has one nominal corner, and the slow
+# models written from it gave the in_ ports' setup 5.1 ps from sign-off's.
+# The extraction is a run of sign-off's parasitics check alone, on the routed
+# partition, in a folder of its own.
 PARTITION_VIEWS := $(LAYOUT_BUILD)/mussel_core/views
 PARTITION_VIEW_FILES := $(PARTITION_VIEWS)/mussel_core.lef \
   $(foreach corner,slow typical fast,$(PARTITION_VIEWS)/mussel_core_$(corner).lib)
+PARTITION_RC := $(abspath $(SIGNOFF_OUT))/mussel_core_rc
+PARTITION_SPEF := $(foreach code,SS TT FF,$(PARTITION_RC)/parasitics/$(code).spef)
+
+$(PARTITION_SPEF) &: $(LAYOUT_BUILD)/mussel_core/final/6_final.def
+	signoff run signoff/mussel_core.toml -j $(LAYOUT_THREADS) --only parasitics --out $(PARTITION_RC) > /dev/null \
+	  || { tail -5 $(PARTITION_RC)/report.json; echo "partition extraction failed"; exit 1; }
+	for f in $(PARTITION_SPEF); do test -s $$f || { echo "partition extraction: $$f is missing"; exit 1; }; done
 
 STAMP_FILES_views_mussel_core = $(LAYOUT_HOME)/flow/scripts/partition_views.tcl
-$(PARTITION_VIEW_FILES) &: $(CORE_RESULTS)/6_final.odb $(STAMPS)/views_mussel_core.sha
+$(PARTITION_VIEW_FILES) &: $(CORE_RESULTS)/6_final.odb $(PARTITION_SPEF) $(STAMPS)/views_mussel_core.sha
 	grep -v '^set_driving_cell' $(CORE_RESULTS)/6_final.sdc > $(CORE_RESULTS)/views.sdc
 	for corner in slow typical fast; do \
+	  code=$$(case $$corner in slow) echo SS;; typical) echo TT;; fast) echo FF;; esac); \
 	  $(call layout_flow,mussel_core) run RUN_SCRIPT=$(LAYOUT_HOME)/flow/scripts/partition_views.tcl \
-	    RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner PARTITION_VIEWS=$(PARTITION_VIEWS) > /dev/null || exit 1; \
+	    RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner PARTITION_VIEWS=$(PARTITION_VIEWS) \
+	    PARTITION_SPEF=$(PARTITION_RC)/parasitics/$$code.spef > /dev/null || exit 1; \
 	done
+
+# The top's layout reads the views by content, so that it stands when only the
+# extraction ran again and gave the same models.
+STAMP_FILES_partition_views = $(PARTITION_VIEW_FILES)
+$(STAMPS)/partition_views.sha: $(PARTITION_VIEW_FILES)
 
 PARTITION_GDS := $(LAYOUT_BUILD)/mussel_core/final/6_final.gds
 
-$(eval $(call layout_stages,mussel_top,$(TOP_RESULTS),$(PARTITION_VIEW_FILES),$(PARTITION_GDS)))
+$(eval $(call layout_stages,mussel_top,$(TOP_RESULTS),$(STAMPS)/partition_views.sha,$(PARTITION_GDS)))
 
 ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
 CORE_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \

@@ -2,7 +2,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # the final constraints without driving cells, which the model would
 # otherwise count into every arc
 load_design 6_final.odb views.sdc
-read_spef $::env(RESULTS_DIR)/6_final.spef
+# sign-off's extraction of this corner
+read_spef $::env(PARTITION_SPEF)
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
