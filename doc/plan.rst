@@ -506,9 +506,14 @@ The partitions are clocked from one point, and the top's tree is balanced to
 their insertion delay as their timing views give it. The tree builder places
 the root, which need not stand under the pin: in the layout with spares it
 stands 5 um west of the pin's line. The trunk then steps across on M6, so its
-non-default rule gives M6 the same width and space as M7. The trunk reads
-3.55 ohm/um with 96% of its length on M7 (``runs/`` 19), within its rule of
-4.0 ohm/um and 95%, which ``make clock-entry`` checks. Moving the root under
+non-default rule gives M6 the same width and space as M7. The builder may
+also start the tree with a buffer of one load beside the pin, which then
+drives the channel down to the first branch on a wire of the tree's own rule.
+The entry takes the place of every such buffer, so that the trunk always runs
+from the entry to the tree's first branch. The trunk is 163.0 um long and
+reads 3.54 ohm/um with all its length on M7 (run record "Partition views on
+sign-off's extraction, and the trunk to the first branch"), within its rule
+of 4.0 ohm/um and 95%, which ``make clock-entry`` checks. Moving the root under
 the trunk after the tree was tried first and put slew buffers at the crossing
 and the top's drop at 1.63% (``runs/`` 18).
 

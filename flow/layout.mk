@@ -84,20 +84,26 @@ ECO_SCRIPTS_mussel_top := $(addprefix $(LAYOUT_HOME)/flow/scripts/,eco_clock_bal
 $(eval $(call layout_stages,mussel_core,$(CORE_RESULTS)))
 
 # the routed partition's abstract and timing models for the top, each model
-# written in a session with its corner alone, on sign-off's extraction of that
-# corner: the flow's own extraction has one nominal corner, and the slow
-# models written from it gave the in_ ports' setup 5.1 ps from sign-off's.
-# The extraction is a run of sign-off's parasitics check alone, on the routed
-# partition, in a folder of its own.
+# written in a session with its corner alone, on the extraction that
+# sign-off's timing reads at that corner. Sign-off extracts with settings of
+# its own (on this kit one set of rules for all three corners), and the slow
+# model written on the flow's extraction put the in_ ports' setup 5.1 ps from
+# sign-off's. The extraction is a run of sign-off's parasitics check alone on
+# the routed partition, in a folder of its own; a failed run leaves no SPEF.
 PARTITION_VIEWS := $(LAYOUT_BUILD)/mussel_core/views
 PARTITION_VIEW_FILES := $(PARTITION_VIEWS)/mussel_core.lef \
   $(foreach corner,slow typical fast,$(PARTITION_VIEWS)/mussel_core_$(corner).lib)
 PARTITION_RC := $(abspath $(SIGNOFF_OUT))/mussel_core_rc
 PARTITION_SPEF := $(foreach code,SS TT FF,$(PARTITION_RC)/parasitics/$(code).spef)
 
-$(PARTITION_SPEF) &: $(LAYOUT_BUILD)/mussel_core/final/6_final.def
-	signoff run signoff/mussel_core.toml -j $(LAYOUT_THREADS) --only parasitics --out $(PARTITION_RC) > /dev/null \
-	  || { tail -5 $(PARTITION_RC)/report.json; echo "partition extraction failed"; exit 1; }
+STAMP_FILES_partition_rc = signoff/mussel_core.toml signoff/mussel_core.limits.toml designs/mussel_core.json
+$(PARTITION_SPEF) &: $(LAYOUT_BUILD)/mussel_core/final/6_final.def $(STAMPS)/partition_rc.sha \
+  | build/macros/fakeram_256x128.lib
+	rm -f $(PARTITION_SPEF)
+	signoff run signoff/mussel_core.toml -j $(LAYOUT_THREADS) --only parasitics --out $(PARTITION_RC) \
+	  > $(LAYOUT_BUILD)/mussel_core_rc.log 2>&1 \
+	  || { rm -f $(PARTITION_SPEF); grep -v '^ *note:' $(LAYOUT_BUILD)/mussel_core_rc.log | tail -8; \
+	       echo "partition extraction failed"; exit 1; }
 	for f in $(PARTITION_SPEF); do test -s $$f || { echo "partition extraction: $$f is missing"; exit 1; }; done
 
 STAMP_FILES_views_mussel_core = $(LAYOUT_HOME)/flow/scripts/partition_views.tcl

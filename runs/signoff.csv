@@ -17,19 +17,19 @@ mussel_core,wire_length_um,310759
 mussel_top,bench_power_from_ns,3110
 mussel_top,bench_power_to_ns,7592
 mussel_top,bench_throughput_mbps,29238
-mussel_top,cell_area_um2,2530.33
+mussel_top,cell_area_um2,2476.14
 mussel_top,core_area_um2,87086.8
 mussel_top,die_area_um2,87302.2
 mussel_top,excepted_endpoints,8382
 mussel_top,exceptions,7
-mussel_top,hold_slack_ns,0.008354
+mussel_top,hold_slack_ns,0.008335
 mussel_top,max_delays_ns,13.441
 mussel_top,period_ns,0.941
-mussel_top,power_mw,124.36
-mussel_top,setup_slack_ns,0.05827
+mussel_top,power_mw,124.154
+mussel_top,setup_slack_ns,0.068011
 mussel_top,synth_cells,8648
 mussel_top,timed_endpoints,22341
-mussel_top,wire_length_um,367984
+mussel_top,wire_length_um,374890
 mussel_top_eco,bench_power_from_ns,3110
 mussel_top_eco,bench_power_to_ns,7592
 mussel_top_eco,bench_throughput_mbps,29238

@@ -34,6 +34,47 @@ if {[llength $roots] != 1} {
   utl::error FLW 951 "the clk pin reaches [llength $roots] cells, not the one root buffer of the tree"
 }
 set root [lindex $roots 0]
+
+# the tree builder may start the tree with a buffer of one load beside the
+# pin, which then drives the whole channel down to the first branch on a wire
+# of the tree's own rule. the entry takes the place of each such buffer, so
+# that the trunk runs from the entry to the first branch
+proc single_load {inst} {
+  if {![string match BUF* [[$inst getMaster] getName]]} { return "" }
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[llength [[$iterm getNet] getBTerms]]} { return "" }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal]} { lappend loads $load }
+    }
+  }
+  if {[llength $loads] != 1} { return "" }
+  set next [[lindex $loads 0] getInst]
+  if {![string match BUF* [[$next getMaster] getName]]} { return "" }
+  return $next
+}
+while {[set next [single_load $root]] ne ""} {
+  set name [$root getName]
+  if {[llength [get_cells -quiet $name]] != 1} {
+    utl::error FLW 990 "buffer $name ahead of the tree's first branch not found"
+  }
+  utl::info FLW 953 [format "%s (%s) at (%.3f, %.3f) um drives only %s: removed" $name \
+    [[$root getMaster] getName] {*}[lmap v [$root getLocation] {expr {$v / double($dbu)}}] [$next getName]]
+  remove_buffers $name
+  if {[llength [get_cells -quiet $name]] != 0} {
+    utl::error FLW 954 "buffer $name ahead of the tree's first branch was not removed"
+  }
+  set trunk [[$entry findITerm Y] getNet]
+  set loads [lmap iterm [$trunk getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+  if {$loads ne [list $next]} {
+    utl::error FLW 991 "after removing $name the entry drives [llength $loads] cells, not [$next getName]"
+  }
+  set root $next
+}
+if {[$trunk getName] ne "clk_trunk"} {
+  $trunk rename clk_trunk
+}
 $root rename clk_root
 
 # hclk gets an entry buffer at its pin as well: the tree builder may hang
