@@ -20,7 +20,9 @@ two faults, and rows 98 to 119 the faults that sign-off found in the layouts
 that followed, with the review of their fixes (``runs/`` 19). Rows 120 to 125
 hold the review of the top's three mends of ``runs/`` 20 (the counter copies'
 reset, the output queue's depth and the word behind a waiting word 0), and
-row 126 the fault that their first layout showed.
+row 126 the fault that their first layout showed. Rows 127 to 134 hold the
+review of the partition views' new extraction and the trunk's new start
+(``runs/`` 21), and row 135 the fault of the clock entry that led to it.
 
 In the last column, a name in code type such as ``mixed`` is a run of the
 top-level testbench, started as ``+test=mixed``. Sign-off checks are named as
@@ -751,14 +753,17 @@ floorplan check are the project's own scripts.
 |     |          | a clock gate, a path the change does not       |                                          |                          |
 |     |          | touch.                                         |                                          |                          |
 +-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
-| 119 | High     | The partition's views lie 5.1 ps from sign-off | Open. ``make view-check`` fails on it,   | ``make view-check``,     |
-|     |          | at SS on the ``in_`` ports' setup (tolerance 5 | so release 1.2 cannot pass as it stands. | runs/19                  |
-|     |          | ps; 3.6 ps in release 1.1), in a rehearsal of  | Writing the partition's views from an    |                          |
-|     |          | ``make handoff`` and ``make view-check`` on    | extraction per corner changes what the   |                          |
-|     |          | row 40 with the partition's whole run of the   | top reads and needs a new top layout.    |                          |
-|     |          | first release attempt (same DEF 24da5111). The | The top's views lie within 3.4, 3.6 and  |                          |
-|     |          | views are written from the flow's one          | 3.6 ps at SS, TT and FF, the ``ahb_``    |                          |
-|     |          | extraction, sign-off extracts each corner.     | ports within 0.3 ps.                     |                          |
+| 119 | High     | The partition's views lie 5.1 ps from sign-off | Each view is now written on the          | ``make view-check``,     |
+|     |          | at SS on the ``in_`` ports' setup (tolerance 5 | extraction that sign-off's timing reads  | runs/21                  |
+|     |          | ps; 3.6 ps in release 1.1), in a rehearsal of  | at its corner, a run of sign-off's       |                          |
+|     |          | ``make handoff`` and ``make view-check`` on    | ``parasitics`` check alone on the routed |                          |
+|     |          | row 40 with the partition's whole run of the   | partition. On 24da5111 the models then   |                          |
+|     |          | first release attempt (same DEF 24da5111). The | lie within 0.2 ps of sign-off in the     |                          |
+|     |          | views are written from the flow's one          | ``in_``, ``cfg_``, ``ret_``, ``sts_``    |                          |
+|     |          | extraction, while sign-off times on its own.   | and ``rst_n`` groups at every corner     |                          |
+|     |          |                                                | (were 5.1, 3.6 and 3.3 ps), ``scan_``    |                          |
+|     |          |                                                | within 2.1 ps. The top was laid out      |                          |
+|     |          |                                                | again on them.                           |                          |
 +-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
 | **Review of the top's three mends (runs/20)**                                                                                         |
 +-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
@@ -814,4 +819,65 @@ floorplan check are the project's own scripts.
 |     |          | against the east band's fence there.           | again after the repairs was tried and    |                          |
 |     |          |                                                | dropped: it left 143% and moved the      |                          |
 |     |          |                                                | clock's routes.                          |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| **Review of the partition views' extraction and the trunk (runs/21)**                                                                 |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 127 | Medium   | Sign-off writes the three SPEF files before it | The rule deletes the files when the run  | stand-in run, runs/21    |
+|     |          | judges its ``parasitics`` check. A failed      | fails and prints the run's last lines    |                          |
+|     |          | extraction run left them in place, newer than  | from its log                             |                          |
+|     |          | the DEF, so the next make wrote the            | (``build/mussel_core_rc.log``). A        |                          |
+|     |          | partition's views from them and laid out the   | stand-in that writes the files and exits |                          |
+|     |          | top without a message.                         | 1 made two make runs in a row fail, with |                          |
+|     |          |                                                | no SPEF left.                            |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 128 | Medium   | The extraction run reads the macro views that  | The rule waits for the macro views       | ``make release`` from a  |
+|     |          | only ``make macro-views`` builds, and its      | (order-only) and reruns when             | clean clone, runs/21     |
+|     |          | sign-off configuration, neither of which its   | ``signoff/mussel_core.toml``, its limits |                          |
+|     |          | rule named: ``make top-place`` or              | or ``designs/mussel_core.json`` change   |                          |
+|     |          | ``top-final`` from a clean checkout stopped at | (a content stamp). The top's layout      |                          |
+|     |          | the extraction, and a changed configuration    | targets now start this sign-off run of   |                          |
+|     |          | did not rerun it.                              | the parasitics check; that is stated in  |                          |
+|     |          |                                                | the flow's comment.                      |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 129 | Medium   | The flow's comment and the integration notes   | The comment and the notes now say that   | review of the text       |
+|     |          | said that the views are written on sign-off's  | the views are written on the extraction  |                          |
+|     |          | extraction of their corner. On this kit        | that sign-off's timing reads at their    |                          |
+|     |          | sign-off's three SPEF files are one extraction | corner, which on this kit is one set of  |                          |
+|     |          | (one set of rules, the same digest), so the    | rules for all three. The measured cause  |                          |
+|     |          | fast model has the same wires as the slow one. | of the 5.1 ps is sign-off's own          |                          |
+|     |          |                                                | extraction settings, not the corners.    |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 130 | Medium   | The plan's new paragraph on the trunk cited a  | The paragraph cites the record by its    | ``make clock-entry``,    |
+|     |          | run record that did not yet exist and dropped  | title and gives the trunk: 163.0 um,     | runs/21                  |
+|     |          | the measured trunk figure.                     | 3.54 ohm/um, all of it on M7.            |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 131 | Medium   | Flat timing had not run on the top laid out on | Flat timing on d1a304e8: setup +74.3 ps  | ``flat-timing``, runs/21 |
+|     |          | the new views and entry, whose last flat       | at SS, hold +8.4 ps at FF, skew 55.0,    |                          |
+|     |          | figures (hold +4.3 ps at FF, skew 90.2 ps)     | 49.6 and 55.3 ps at SS, TT and FF. The   |                          |
+|     |          | were the tightest in the design; the layout's  | -12 ps margin of the layout's            |                          |
+|     |          | -12 ps pass-through minimum input delay was    | constraints stays; flat hold has 8.4 ps  |                          |
+|     |          | sized on the old views.                        | over it.                                 |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 132 | Low      | The walk that removes one-load buffers ahead   | The removed cell must be a buffer whose  | rebuild of d1a304e8 byte |
+|     |          | of the tree's first branch checked only the    | output net drives no port and exactly    | for byte, runs/21        |
+|     |          | load's cell, not the removed cell's, did not   | one buffer, and its name must match one  |                          |
+|     |          | check that the name matched one cell before    | cell before the removal (FLW 990) and    |                          |
+|     |          | ``remove_buffers`` (which with no match strips | none after it (FLW 954).                 |                          |
+|     |          | every buffer), and ignored a port on the       |                                          |                          |
+|     |          | buffer's output net.                           |                                          |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 133 | Low      | The walk's message FLW 955 was already used by | The walk's messages are FLW 953, 954,    | review of the text       |
+|     |          | the scan reorder in the same stage.            | 990 and 991; every number is used once.  |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 134 | Low      | The walk's comment named a layout hash and a   | The comment states the case without      | review of the text       |
+|     |          | location that the change itself replaced.      | figures; the record gives them.          |                          |
++-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
+| 135 | High     | ``make clock-entry`` failed on the top of      | The entry takes the place of every       | ``make clock-entry``,    |
+|     |          | runs/20 (de7cec24: root in the west band, 52%  | one-load buffer ahead of the tree's      | runs/21                  |
+|     |          | of the trunk on M7) and on the first top laid  | first branch (plan, Clocks, resets,      |                          |
+|     |          | out on the new views (d0f3ddbd: a one-load     | modes and test), so the trunk runs from  |                          |
+|     |          | BUFx12f beside the pin, trunk 11.5 um, 0% on   | the entry to the first branch at the     |                          |
+|     |          | M7). ``make signoff`` does not run it, so      | crossing: 163.0 um, 100% on M7 at 3.54   |                          |
+|     |          | runs/20 did not show it.                       | ohm/um. ``make release`` runs ``make     |                          |
+|     |          |                                                | clock-entry``.                           |                          |
 +-----+----------+------------------------------------------------+------------------------------------------+--------------------------+

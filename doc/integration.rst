@@ -430,7 +430,7 @@ at the level's registers from its clock pin, as sign-off measures it on its own
 extraction with the constraints' derates and a ``BUFx4_ASAP7_75t_L`` driving
 the pin. Beside it stands the range of the clock tree path in the Liberty views
 for a rising clock with a 20 ps input slew. Both levels' views are written
-from sign-off's extraction of their corner.
+on the extraction that sign-off's timing reads at their corner.
 
 .. list-table::
    :header-rows: 1
@@ -1121,10 +1121,12 @@ estimate, so the power and drop figures are estimates.
        0.7 V, 25 C) and fast (FF, 0.77 V, 0 C), each written in a session
        with only its own corner loaded, from the final constraints without
        driving cells and with the clocks propagated through the level's
-       trees, on sign-off's extraction of their corner. The partition's are
-       the views the top was laid out and signed off with; its extraction is
-       a run of sign-off's ``parasitics`` check alone on the routed partition
-       (``build/signoff/mussel_core_rc``).
+       trees, on the extraction that sign-off's timing reads at their
+       corner. On ASAP7 sign-off extracts with one set of rules for all three
+       corners, so the three models share their wires and differ in the
+       cells' corner. The partition's are the views the top was laid out and
+       signed off with; its extraction is a run of sign-off's ``parasitics``
+       check alone on the routed partition (``build/signoff/mussel_core_rc``).
    * - ``LEVEL.v``
      - Verilog of the routed level, scan included, without tap, fill and
        decap cells. The top instantiates ``mussel_core`` four times.

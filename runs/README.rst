@@ -462,6 +462,30 @@ figure that rests on the SRAM abstracts (typical view only) is an estimate.
      - 0
      - top de7cec24, partition 24da5111; SIGNOFF PASS at both levels
      - `The top's three mends and its new layout <20_top_mends.rst>`_
+   * - 45
+     - ``mussel_top``
+     - partition views on sign-off's extraction; whole sign-off with
+       ``--record``
+     - +58.3 (sign-off)
+     - 0
+     - +8.4 (FF)
+     - not kept
+     - 0
+     - d0f3ddbd; SIGNOFF PASS, ``make clock-entry`` failed (trunk 11.5 um,
+       0% on M7)
+     - `Partition views on sign-off's extraction, and the trunk to the first branch <21_views_and_trunk.rst>`_
+   * - 46
+     - ``mussel_top``
+     - the entry takes the place of the one-load buffer ahead of the first
+       branch; whole sign-off with ``--record``, flat timing
+     - +68.0 (sign-off), +74.3 flat
+     - 0
+     - +8.3 (FF), +8.4 flat
+     - 211 edges over the adjusted capacity, all with free tracks
+     - 0
+     - d1a304e8; SIGNOFF PASS, trunk 100% on M7 at 3.54 ohm/um, flat skew
+       55.0/49.6/55.3 ps
+     - `Partition views on sign-off's extraction, and the trunk to the first branch <21_views_and_trunk.rst>`_
 
 Overflow and DRC are not measured before routing. Hold is repaired after the
 clock tree and again in the ECO stage. DRC is the router's count after the ECO
