@@ -1,17 +1,17 @@
 Releases
 ========
 
-Release 1.2 (in preparation)
-----------------------------
+Release 1.2
+-----------
 
-Release 1.2 is not yet made: no clean ``make release`` has passed for it. It
-holds the partition's RTL of releases 1.0 and 1.1 and a changed top: a write
-to a read-only register (``STATUS``, ``FRAME_COUNT``, ``FAIL_COUNT``,
-``FRAMING_COUNT``, ``ITER_COUNT``, offsets 0x14 to 0x24) gets the two-cycle
-ERROR response and has no effect, and three faults of the top that broke the
-interface specification on legal inputs are mended. Both levels carry spare
-cells in their base layers. The ERROR response was first made as a metal-only
-ECO on the routed top (``runs/`` 17 to 19). It is now part of ``rtl/``, and the
+Release 1.2 of Mussel-LDPC is commit 044c3ea. It holds the partition's RTL of
+releases 1.0 and 1.1 and a changed top: a write to a read-only register
+(``STATUS``, ``FRAME_COUNT``, ``FAIL_COUNT``, ``FRAMING_COUNT``,
+``ITER_COUNT``, offsets 0x14 to 0x24) gets the two-cycle ERROR response and
+has no effect, and three faults of the top that broke the interface
+specification on legal inputs are mended. Both levels carry spare cells in
+their base layers. The ERROR response was first made as a metal-only ECO on
+the routed top (``runs/`` 17 to 19). It is now part of ``rtl/``, and the
 ECO's scripts and patches stay in the tree outside the build and CI; they run
 at commit 1584864 (``make top-eco``). The changes:
 
@@ -43,8 +43,8 @@ at commit 1584864 (``make top-eco``). The changes:
        (``framing``).
    * - The trunk's non-default rule covers M6, the layer of its jogs, and
        ``hclk`` gets an entry buffer at its pin (``hclk_entry``).
-     - ``clk`` trunk 3.90 ohm/um with 99% on M7; ``hclk`` pin net 0.4 um with
-       two pins (``runs/`` 19).
+     - ``hclk`` pin net 0.7 um with two pins; the ``clk`` trunk's figures
+       stand in the last row.
    * - The pass-through's output registers have a fence of their own at the
        south edge, so the repeaters of its 210 um wires find free rows in
        the channel.
@@ -61,33 +61,49 @@ at commit 1584864 (``make top-eco``). The changes:
        only the band's units.
      - The channel's east end no longer crowds: detailed routing ends with
        no marker (``runs/`` 20).
+   * - The partition's timing views are written on the extraction that
+       sign-off's timing reads, a run of its ``parasitics`` check alone.
+     - The partition's views lie within 0.2 ps of sign-off in every port
+       group but ``scan_`` (2.1 ps), against 5.1 ps on the flow's extraction
+       (``runs/`` 21).
+   * - The ``clk`` entry takes the place of any buffer of one load that the
+       tree builder puts ahead of the tree's first branch.
+     - The trunk runs from ``clk_entry`` to ``clk_root`` at the crossing:
+       163.0 um, 100% on M7 at 3.54 ohm/um (``runs/`` 21). Flat skew 55.0 ps
+       at SS.
 
-The top was laid out again from the present RTL (final DEF de7cec24) beside
-the partition of 24da5111, and ``make signoff`` passed every step on it
-(``runs/`` 20): SIGNOFF PASS under ``--release`` for the partition (29 checks)
-and the top (30 checks), and every own check. Setup at SS is +81.3 ps at the
-top and +91.0 ps flat, hold at FF +9.3 ps and +4.3 ps flat, flat clock skew
-85.4 to 90.2 ps, and the top's drop 0.92% (VDD) and 1.14% (VSS), 0.93% and
-1.14% on the limit-4 workload (estimates).
 
-A rehearsal of ``make handoff`` and ``make view-check`` on the top of
-``runs/`` 19 put the partition's views 5.1 ps off sign-off at SS on the
-``in_`` ports' setup, over the 5 ps tolerance (3.6 ps in release 1.1). The
-partition's views are written from the flow's one extraction, while sign-off
-extracts each corner. That miss is open (design review row 119), and the clean
-release run is still to come.
+``make release`` ran from a clean checkout of 044c3ea (``runs/`` 22) and
+passed every step. Under the release bars sign-off gave SIGNOFF PASS for
+``mussel_core`` (28 checks) and ``mussel_top`` (29 checks) with nothing open,
+every own check passed, ``make cell-counts`` agreed with sign-off's cell
+counts, ``make clock-entry`` passed and ``make view-check`` passed at both
+levels and every corner. The clone lay outside the folder that holds the
+locked limits, so ``lock`` had nothing to compare there; a run of ``lock``
+alone on the same commit beside that folder passed at both levels. No miss
+is listed. The figures are in the README's table of targets.
 
-Listed weaknesses so far:
+Against release 1.1 (``runs/`` 15), the top's setup at SS rises from +65.3
+to +68.0 ps and its hold at FF from +5.0 to +8.3 ps; flat setup rises from
++62.7 to +74.3 ps and flat hold from +3.6 to +8.4 ps. Flat skew is 55.0, 49.6
+and 55.3 ps at SS, TT and FF, against 40.6, 50.5 and 55.2 ps. The top's
+drop is 1.086% (VDD) and 1.099% (VSS), and 1.089% and 1.103% on the limit-4
+workload (estimates; release 1.1 measured with today's sign-off: 1.129% and
+0.989%, ``runs/`` 16). The block holds 128,344 placed cells, 1,692 of them
+spares.
 
-* The top's ``clk`` port registers lie within 44.1 ps of their mean at SS,
-  2.9 ps inside the 47.05 ps bound; a layout one step earlier failed it by
-  2.4 ps at FF (``runs/`` 20).
-* The flat skew of 85 to 90 ps leaves 10 ps of the 100 ps target, against 45
-  ps in release 1.1.
+Limits of the results of release 1.2:
+
 * The top's groups carry no flop, so a top fix that needs one more register
   bit is a base-layer change. A spare flop in each group doubled the top's
   clock buffers and detailed routing failed (``runs/`` 16).
 * A partition spare can be used only in a new layout of the partition.
+* On ASAP7 sign-off extracts with one set of rules for all three corners, so
+  the fast views carry the same wires as the slow ones.
+* The tree builder's start of the ``clk`` tree varies from layout to layout
+  (a one-load buffer beside the pin, or in the west band); the entry now
+  takes its place, and ``make clock-entry`` holds the trunk, but only
+  ``make release`` runs that check, not ``make signoff``.
 * The figures of release 1.1 in ``runs/`` 15 were measured with an earlier
   version of the sign-off command, whose power figure of the top counted the
   partitions and whose drop of the top was higher on the same layout. The

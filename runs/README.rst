@@ -486,6 +486,17 @@ figure that rests on the SRAM abstracts (typical view only) is an estimate.
      - d1a304e8; SIGNOFF PASS, trunk 100% on M7 at 3.54 ohm/um, flat skew
        55.0/49.6/55.3 ps
      - `Partition views on sign-off's extraction, and the trunk to the first branch <21_views_and_trunk.rst>`_
+   * - 47
+     - both levels
+     - ``make release`` from a clean clone of 044c3ea (release 1.2)
+     - +68.0 (sign-off), +74.3 flat
+     - 0
+     - +8.3 (FF), +8.4 flat
+     - –
+     - 0
+     - top d1a304e8, partition 24da5111; SIGNOFF PASS at both levels under
+       ``--release``, every own check, ``make view-check`` PASS
+     - `Release 1.2 <22_release_1_2.rst>`_
 
 Overflow and DRC are not measured before routing. Hold is repaired after the
 clock tree and again in the ECO stage. DRC is the router's count after the ECO
