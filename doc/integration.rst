@@ -8,14 +8,10 @@ clocks (``clk`` and ``hclk``) and a scan mode. Its outline is 269.676 x
 behaviour at the ports and registers is specified in :doc:`interface`, and its
 floorplan and budgets are derived in :doc:`plan`.
 
-The figures below come from the sign-off of commit d6b7cba (release 1.1) from
-a clean checkout, recorded as run 15 in ``runs/``, unless another source is
-named. Figures of the partition alone equal those of run 12, since its layout
-is unchanged. The top laid out from the present RTL (run 20) has not yet been
-handed off: its scan chains, views and drop differ from the figures below, and
-run 20 gives its sign-off figures.
-Every power and drop figure, and every timing figure of a path to or from an
-SRAM, rests on the SRAM abstracts and is an estimate (see `SRAMs`_).
+The figures below come from the sign-off of commit 044c3ea (release 1.2) from
+a clean checkout, recorded as run 22 in ``runs/``, unless another source is
+named. Every power and drop figure, and every timing figure of a path to or
+from an SRAM, rests on the SRAM abstracts and is an estimate (see `SRAMs`_).
 
 Bumps and top straps
 --------------------
@@ -414,15 +410,17 @@ configuration transfer, ``commit_pending`` and the counter values that reads
 return do not advance.
 
 At the top, ``clk`` enters through ``clk_entry`` (``BUFx12f_ASAP7_75t_L``) in
-the top row beside the pin, which drives the trunk ``clk_trunk``, about 160 um of M7
-at 0.16 um width, to the tree's root buffer ``clk_root`` at the centre crossing.
-The pin therefore loads the chip's driver with one cell input. The trunk is
-dont_touch in the layout database, which the netlist does not carry, so
-``clk_entry``, ``clk_trunk`` and ``clk_root`` must be kept as they are in any
-chip-level repair. From release 1.2 ``hclk`` enters the same way through
-``hclk_entry`` (``BUFx12f_ASAP7_75t_L``) in the top row beside its pin, which
-drives the ``hclk`` tree; its pin net is 0.7 um long. In release 1.1 ``hclk``
-drove its tree's root over 6 um of wire.
+the top row beside the pin, so the pin loads the chip's driver with one cell
+input. The entry buffer drives the trunk ``clk_trunk``, 163 um of M7 at 0.16 um
+width down the vertical channel, to the tree's root buffer ``clk_root``
+(``BUFx10_ASAP7_75t_L``) at the centre crossing, where the tree first branches.
+By the flow's extraction the trunk has 3.54 ohm/um, 578 ohm and 31.85 fF in
+all (``make clock-entry``, run 22). The trunk is dont_touch in the layout
+database, which the netlist does not carry, so ``clk_entry``, ``clk_trunk``
+and ``clk_root`` must be kept as they are in any chip-level repair. ``hclk``
+enters the same way through ``hclk_entry`` (``BUFx12f_ASAP7_75t_L``) in the
+top row beside its pin, which drives the ``hclk`` tree. Its pin net is 0.7 um
+long.
 
 Each level has its own clock trees, and the chip's registers on port paths are
 balanced to the level's insertion delay. The table gives the mean clock arrival
@@ -437,55 +435,55 @@ on the extraction that sign-off's timing reads at their corner.
 
    * - Level, clock
      - Corner
-     - Mean arrival (``runs/`` 15)
+     - Mean arrival (``runs/`` 22)
      - Liberty, minimum to maximum
    * - ``mussel_core``, ``clk``
      - SS
-     - 258.5 ps
-     - 240.7 to 276.2 ps
+     - 247.7 ps
+     - 226.1 to 264.6 ps
    * - ``mussel_core``, ``clk``
      - TT
-     - 193.6 ps
-     - 180.6 to 207.3 ps
+     - 185.2 ps
+     - 170.7 to 199.7 ps
    * - ``mussel_core``, ``clk``
      - FF
-     - 156.5 ps
-     - 145.3 to 168.1 ps
+     - 149.6 ps
+     - 138.4 to 163.0 ps
    * - ``mussel_top``, ``clk``
      - SS
-     - 426.4 ps
-     - 392.6 to 448.6 ps
+     - 449.0 ps
+     - 414.6 to 483.2 ps
    * - ``mussel_top``, ``clk``
      - TT
-     - 324.3 ps
-     - 289.8 to 350.5 ps
+     - 336.7 ps
+     - 304.9 to 371.2 ps
    * - ``mussel_top``, ``clk``
      - FF
-     - 265.5 ps
-     - 231.0 to 295.2 ps
+     - 272.6 ps
+     - 239.3 to 309.9 ps
    * - ``mussel_top``, ``hclk``
      - SS
-     - 137.0 ps
-     - 113.4 to 158.6 ps
+     - 140.5 ps
+     - 124.0 to 151.7 ps
    * - ``mussel_top``, ``hclk``
      - TT
-     - 99.5 ps
-     - 81.3 to 130.5 ps
+     - 102.3 ps
+     - 91.4 to 117.9 ps
    * - ``mussel_top``, ``hclk``
      - FF
-     - 78.9 ps
-     - 62.8 to 113.4 ps
+     - 80.8 ps
+     - 72.8 to 97.6 ps
 
 The Liberty views are ``build/mussel_core/views/mussel_core_*.lib`` and
 ``build/handoff/mussel_top/mussel_top_*.lib``.
 
-Timed flat across the hierarchy (``scripts/flat_timing.tcl``, run 15), all
-19,799 ``clk`` registers of the block were clocked between 432.6 and 473.3 ps
-after ``clk`` at the slow corner, 317.0 and 367.5 ps at the typical corner and
-251.1 and 306.3 ps at the fast corner. That is a skew of 40.6, 50.5 and 55.2
-ps against the 100 ps allowed across the hierarchy. The ECO left the
-partitions' registers within 3 ps of the top's mean at both the slow and the
-fast corner.
+Timed flat across the hierarchy (``scripts/flat_timing.tcl``, run 22), all
+19,864 ``clk`` registers of the block were clocked between 455.1 and 510.1 ps
+after ``clk`` at the slow corner, 330.7 and 380.3 ps at the typical corner and
+258.3 and 313.5 ps at the fast corner. That is a skew of 55.0, 49.6 and 55.3
+ps against the 100 ps allowed across the hierarchy. The flat setup slack is
++74.3 ps at the slow corner and the flat hold slack +8.4 ps at the fast
+corner.
 
 Resets
 ------
@@ -524,8 +522,8 @@ earliest three ``clk`` edges after the fifth ``hclk`` edge that follows the
 release, so ``hclk`` must run for the block to take frames. A word offered on
 ``ch_`` meanwhile waits. Both resets are held high during scan shift.
 
-``rst_n`` is released through four two-stage synchronizers, whose eight flops
-are the only ones off the scan chains.
+``rst_n`` is released through four two-stage synchronizers. Their eight flops
+and the partitions' spare flops are the only ones off the scan chains.
 
 .. list-table::
    :header-rows: 1
@@ -577,25 +575,25 @@ A chain marked inverted delivers the complement of the bit shifted in.
      - ``clk``
      - 520 each
      - None
-   * - 32, 33, 35, 37
+   * - 32, 35
      - Top
      - ``clk``
-     - 450 each
+     - 459 each
+     - Both
+   * - 33, 34, 36, 37, 38
+     - Top
+     - ``clk``
+     - 460 each
      - None
-   * - 34, 36, 38
-     - Top
-     - ``clk``
-     - 451 each
-     - All three
    * - 39
      - Top
      - ``hclk``
-     - 463
+     - 465
      - Yes
 
-A partition holds 4,160 scan flops, every flop it has, on 8 chains. The top
-holds 20,256 on 40 chains, 3,616 of them its own. The shift mode's timing in
-sign-off is given below.
+A partition holds 4,160 scan flops on 8 chains, every flop it has but its 17
+spare flops. The top holds 20,323 on 40 chains, 3,683 of them its own. The
+shift mode's timing in sign-off is given below.
 
 .. list-table::
    :header-rows: 1
@@ -604,14 +602,14 @@ sign-off is given below.
      - Setup slack in ``shift`` (SS, TT, FF)
      - Hold slack in ``shift`` (SS, TT, FF)
    * - ``mussel_core``
-     - +2,188.3, +2,734.5, +2,997.5 ps
-     - +32.6, +17.9, +10.9 ps
+     - +2,343.1, +2,824.0, +3,066.3 ps
+     - +14.3, +14.9, +10.4 ps
    * - ``mussel_top``
-     - +3,393.7, +4,145.3, +4,532.7 ps
-     - +22.0, +12.0, +5.0 ps
+     - +3,672.8, +4,331.1, +4,669.4 ps
+     - +24.4, +16.2, +8.3 ps
 
 The shift through every chain of each routed level was simulated by
-``make signoff`` and passed.
+``make signoff`` in run 22 and passed, 1,056 shift cycles at each level.
 
 Power virus
 -----------
@@ -627,7 +625,7 @@ run sends the same frames at a limit of 4, where both streaming ports run near
 full rate. Power and activity are taken over the steady state of the last 16
 frames, between two ``dec_last`` times that the bench prints.
 
-.. list-table:: Workload runs (testbench logs of ``runs/`` 12)
+.. list-table:: Workload runs (testbench logs of ``runs/`` 22)
    :header-rows: 1
 
    * - Figure
@@ -666,7 +664,7 @@ activity. Every figure is an estimate, because each SRAM counts its
 specification's full-rate power (4 mW for ``fakeram_256x128``, 3 mW for
 ``fakeram_256x64``, 2.5 mW for ``ram_1r1w_128x64``) whatever its access rate.
 
-.. list-table:: Power in mW (``runs/`` 15, estimates)
+.. list-table:: Power in mW (``runs/`` 22, estimates)
    :header-rows: 1
 
    * - Group
@@ -675,54 +673,54 @@ specification's full-rate power (4 mW for ``fakeram_256x128``, 3 mW for
      - Top, ``workload``
      - Top, ``workload4``
    * - Clock
-     - 2.00
-     - 1.85
-     - 1.29
-     - 1.38
+     - 1.84
+     - 1.70
+     - 1.31
+     - 1.41
    * - Sequential
-     - 4.22
-     - 3.75
-     - 3.97
-     - 4.62
+     - 4.25
+     - 3.77
+     - 3.27
+     - 3.81
    * - Combinational
-     - 5.08
-     - 4.87
-     - 7.10
-     - 8.52
+     - 5.13
+     - 4.88
+     - 8.17
+     - 9.48
    * - Macro
-     - 13.34
-     - 13.28
-     - 111.76
-     - 111.87
+     - 13.36
+     - 13.30
+     - 111.40
+     - 111.47
    * - Total
-     - 24.65
-     - 23.74
-     - 124.12
-     - 126.39
+     - 24.58
+     - 23.65
+     - 124.15
+     - 126.16
    * - Internal
-     - 6.17
-     - 5.61
-     - 4.87
-     - 5.63
+     - 6.04
+     - 5.46
+     - 5.71
+     - 6.56
    * - Switching
-     - 5.44
-     - 5.10
-     - 7.64
-     - 9.15
+     - 5.50
+     - 5.15
+     - 7.11
+     - 8.26
    * - Leakage
+     - 0.036
      - 0.037
-     - 0.038
-     - 0.025
-     - 0.025
+     - 0.026
+     - 0.026
 
 Clock, sequential, combinational and macro add up to the total. The macro
 group holds the level's SRAMs (13 mW at each level) and the switching of the
 nets they drive. At the top it also holds the four partitions, each counted at
-24.65 mW, the power of the partition's own ``workload`` run, in both of the
-top's runs. The top's own cells therefore take 12.36 mW at a limit of 8 and
-14.52 mW at a limit of 4. Internal, switching and leakage split the power of
-the level's own cells and of the nets that its SRAMs drive (0.34 and 0.28 mW in
-the partition, 0.19 and 0.31 mW at the top).
+24.58 mW, the power of the partition's own ``workload`` run, in both of the
+top's runs. The top's own cells therefore take 12.75 mW at a limit of 8 and
+14.69 mW at a limit of 4. Internal, switching and leakage split the power of
+the level's own cells and of the nets that its SRAMs drive (0.36 and 0.30 mW in
+the partition, 0.09 and 0.15 mW at the top).
 
 IR drop
 -------
@@ -733,7 +731,7 @@ the top at the power itself. The two levels' drops add. Sign-off measures each
 level at the typical corner's 0.7 V, and the higher of the two workloads is
 held to the limit.
 
-.. list-table:: Static drop (``runs/`` 15, estimates)
+.. list-table:: Static drop (``runs/`` 22, estimates)
    :header-rows: 1
 
    * - Run
@@ -742,18 +740,18 @@ held to the limit.
      - Top (VDD / VSS)
      - Both at 1.25 times the power
    * - ``workload``
-     - 24.65 mW a partition, 124.12 mW in all
-     - 0.254% / 0.283%
-     - 1.269% / 1.181%
-     - 1.90% / 1.83%
+     - 24.58 mW a partition, 124.15 mW in all
+     - 0.213% / 0.337%
+     - 1.086% / 1.099%
+     - 1.62% / 1.79%
    * - ``workload4``
-     - 23.74 mW a partition, 126.39 mW in all
-     - 0.247% / 0.327%
-     - 1.271% / 1.187%
-     - 1.90% / 1.89%
+     - 23.65 mW a partition, 126.16 mW in all
+     - 0.213% / 0.319%
+     - 1.089% / 1.103%
+     - 1.63% / 1.78%
 
 The worst place of each rail, from ``make ir-hotspots`` on the sign-off
-outputs of ``runs/`` 15, is an M1 rail under a cell, because the analysis
+outputs of ``runs/`` 22, is an M1 rail under a cell, because the analysis
 reports the rails at the cells' supply pins. Partition coordinates are in its
 own frame.
 
@@ -766,41 +764,42 @@ own frame.
      - Place
    * - Partition, ``workload``
      - VDD
-     - 1.78 mV
-     - (39.3, 107.5) um, the centre column
+     - 1.49 mV
+     - (23.2, 147.4) um, north edge beside the west SRAM column
    * - Partition, ``workload``
      - VSS
-     - 1.98 mV
-     - (22.4, 146.6) um, north edge beside the west SRAM column
+     - 2.36 mV
+     - (83.4, 146.6) um, north edge beside the east SRAM column
    * - Partition, ``workload4``
      - VDD
-     - 1.73 mV
-     - (23.2, 147.4) um, north edge beside the west SRAM column
+     - 1.49 mV
+     - (23.2, 147.4) um, as above
    * - Partition, ``workload4``
      - VSS
-     - 2.29 mV
-     - (31.2, 0.8) um, the pin edge
+     - 2.23 mV
+     - (83.4, 146.6) um, as above
    * - Top, ``workload``
      - VDD
-     - 8.88 mV
-     - (120.0, 317.5) um, north edge at the mouth of the vertical channel,
-       beside the pass-through's input buffers and 7 um west of ``clk_entry``
+     - 7.60 mV
+     - (131.6, 97.7) um, in the vertical channel between the south
+       partitions, at a repair buffer of the pass-through bus
    * - Top, ``workload``
      - VSS
-     - 8.27 mV
-     - (134.2, 1.4) um, south edge at the mouth of the vertical channel
+     - 7.69 mV
+     - (133.5, 0.8) um, south edge at the mouth of the vertical channel,
+       beside the pass-through's output buffers
    * - Top, ``workload4``
      - VDD
-     - 8.89 mV
-     - (120.0, 317.5) um, as above
+     - 7.62 mV
+     - (131.6, 97.7) um, as above
    * - Top, ``workload4``
      - VSS
-     - 8.31 mV
-     - (134.2, 1.4) um, as above
+     - 7.72 mV
+     - (133.5, 0.8) um, as above
 
 The top's worst drops are in its own rows, not at the partitions. In the top's
-analysis the node of each partition sees 1.09 to 1.29 mV on VDD and 1.43 to
-1.69 mV on VSS over both runs, and those of the top's SRAMs 4.3 to 6.5 mV.
+analysis the node of each partition sees 1.11 to 1.34 mV on VDD and 1.41 to
+1.66 mV on VSS over both runs, and those of the top's SRAMs 4.3 to 6.5 mV.
 Adding each level's worst figure, as the first table does, is therefore
 conservative.
 
@@ -992,12 +991,11 @@ GDS (layer, place and label), the LEF outline with the GDS, and the LEF
 obstructions with every other GDS shape, and it confirms that the partition's
 hand-off views are the files that the top's sign-off reads.
 
-In the clean-checkout run of release 1.1 (run 15 in ``runs/``), every part
-passed at both levels. The top's ``clk`` pin now loads its driver with the
-entry buffer's input alone (2.3 fF at SS), and the trunk's resistance lies
-inside the model's arcs, so the top's views agree with sign-off as the
-partition's do. From release 1.2 ``hclk`` has an entry buffer of the same
-cell at its pin as well. No extra uncertainty is needed on the top's ports.
+In run 22 every part passed at both levels. The top's ``clk`` and ``hclk``
+pins each load their driver with an entry buffer's input alone (2.36 and 2.34
+fF in the slow view), and the trunk's resistance lies inside the model's arcs,
+so the top's views agree with sign-off as the partition's do. No extra
+uncertainty is needed on the top's ports.
 
 .. list-table:: Largest difference of a port group's worst slack, model minus sign-off (ps)
    :header-rows: 1
@@ -1007,17 +1005,17 @@ cell at its pin as well. No extra uncertainty is needed on the top's ports.
      - TT
      - FF
    * - ``mussel_core``
-     - 3.6
-     - 3.5
-     - 3.0
+     - 2.1
+     - 2.0
+     - 1.5
    * - ``mussel_top``
-     - 1.7
-     - 2.3
-     - 4.6
+     - 3.5
+     - 3.4
+     - 2.1
 
-Single ports lie up to 11.6 ps apart in the partition (``cfg_seed[0]`` at SS)
-and 8.2 ps at the top (``ch_data[78]`` at SS), but none of them sets its
-group's worst slack.
+Single ports lie up to 2.5 ps apart in the partition (setup of ``scan_in[0]``
+at SS) and 8.7 ps at the top (setup of ``pt_in_data[14]`` at SS). Neither sets
+its group's worst setup slack.
 
 ``rst_n`` is bounded by ``set_max_delay -ignore_clock_latency`` in the
 constraints, which no Liberty arc can carry. The chip must apply the same
