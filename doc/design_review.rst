@@ -786,10 +786,14 @@ floorplan check are the project's own scripts.
 +-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
 | 122 | Medium   | No run put a flagged word behind a waiting     | framing now sends ch_last, ch_first and  | ``framing``, ``make      |
 |     |          | word 0: with the new drop tied off all 13 runs | both behind a waiting word 0 with every  | mended-faults``          |
-|     |          | passed, since the count came right once a core | core busy, and reads FRAMING_COUNT 450   |                          |
-|     |          | freed.                                         | cycles later (1, 2 and 4). That ch_ready |                          |
-|     |          |                                                | rises within two cycles of the drop is   |                          |
-|     |          |                                                | not checked on its own.                  |                          |
+|     |          | passed, since the count came right once a core | core busy, checks that ch_ready rises    |                          |
+|     |          | freed.                                         | within two cycles of the word behind,    |                          |
+|     |          |                                                | and reads FRAMING_COUNT 450 cycles later |                          |
+|     |          |                                                | (1, 2 and 4). With ch_ready held low     |                          |
+|     |          |                                                | until a core frees and the count kept    |                          |
+|     |          |                                                | right, only the new check fails          |                          |
+|     |          |                                                | ("ch_ready low 3 cycles after a drop     |                          |
+|     |          |                                                | behind a waiting word 0").               |                          |
 +-----+----------+------------------------------------------------+------------------------------------------+--------------------------+
 | 123 | Low      | The Register map gives the counters a reset    | The Register map now says that the value | ``reset_fabric``,        |
 |     |          | value of 0, which after hresetn alone no       | is that of rst_n, and the Resets table   | ``converge``             |

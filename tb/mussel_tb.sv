@@ -2257,10 +2257,13 @@ module mussel_tb;
   endtask
 
   // Every core holds two frames at limit 15, so a word 0 sent 50 cycles after them waits for a
-  // core. The word behind it drops that frame, and FRAMING_COUNT is read 450 cycles later with
-  // nothing more offered.
+  // core. The word behind it drops that frame, ch_ready must rise again while every core is still
+  // busy, and FRAMING_COUNT is read 450 cycles later with nothing more offered.
   task automatic drop_behind_waiting(bit first, bit last);
     logic [31:0] count;
+    longint start;
+    int low;
+    start = clk_cycle;
     for (int f = 0; f < set_frames[FAIL]; f++) begin
       send_frame(FAIL, f, 0);
     end
@@ -2272,6 +2275,25 @@ module mussel_tb;
       send_words(FAIL, 0, 1, 1, NONE, 1, 0);
     end
     wait_sent(3000);
+
+    // The word behind is checked in the cycle after it is taken, and the registered ch_ready may
+    // take one more. No buffer can free before the first frame's word 143 and 15 iterations of
+    // 144 cycles, and nothing more is offered until the count is read.
+    if (ch_ready !== 1'b0) begin
+      error("ch_ready high after the word behind a waiting word 0 was taken, expected low");
+    end
+    low = 0;
+    while (ch_ready !== 1'b1 && low < 3) begin
+      low++;
+      @(negedge clk);
+    end
+    if (ch_ready !== 1'b1) begin
+      error($sformatf("ch_ready low %0d cycles after a drop behind a waiting word 0", low));
+    end
+    if (clk_cycle >= start + 16 * BLOCKS) begin
+      fatal("ch_ready checked behind a waiting word 0 after a core could have freed a buffer");
+    end
+
     wait_clk(450);
     ahb_read(REG_FRAMING_COUNT, count);
     if (count !== 32'(model_framing_count)) begin
