@@ -78,12 +78,16 @@ gating-fault:
 	grep -m 1 'loop pipeline clock enabled while a finished frame waits' $(GATING_FAULT)/bench/drain_phase.log
 
 # the bench against the top's mended faults
-# each patch in tb/regressions brings one back in a copy of the RTL of its own,
-# and the run that holds its test must fail with that test's message. Two of
-# the faults are in the same lines of the distributor, so the copies are kept
-# apart.
+# each group of patches in tb/regressions brings its faults back in a copy of
+# the RTL of its own, and each fault's run must fail with its test's message.
+# waiting_word_ready holds the drop that waiting_word_drop removes, so it
+# has a copy of its own.
 MENDED_FAULTS := build/mended_faults
-MENDED_FAULT_NAMES := counter_copy_reset output_queue_depth waiting_word_drop waiting_word_ready
+MENDED_GROUPS := past ready
+past_patches := counter_copy_reset output_queue_depth waiting_word_drop
+past_runs := reset_fabric drain_phase framing
+ready_patches := waiting_word_ready
+ready_runs := framing
 counter_copy_reset_run := reset_fabric
 counter_copy_reset_message := FRAME_COUNT reads 0 in transfer 1 after hresetn
 output_queue_depth_run := drain_phase
@@ -92,16 +96,16 @@ waiting_word_drop_run := framing
 waiting_word_drop_message := FRAMING_COUNT reads 0 450 cycles after a drop behind a waiting word 0
 waiting_word_ready_run := framing
 waiting_word_ready_message := ch_ready low 3 cycles after a drop behind a waiting word 0
-.PHONY: mended-faults $(addprefix mended-fault-,$(MENDED_FAULT_NAMES))
-mended-faults: $(addprefix mended-fault-,$(MENDED_FAULT_NAMES))
-$(addprefix mended-fault-,$(MENDED_FAULT_NAMES)): mended-fault-%:
+.PHONY: mended-faults $(addprefix mended-faults-,$(MENDED_GROUPS))
+mended-faults: $(addprefix mended-faults-,$(MENDED_GROUPS))
+$(addprefix mended-faults-,$(MENDED_GROUPS)): mended-faults-%:
 	rm -rf $(MENDED_FAULTS)/$*
 	mkdir -p $(MENDED_FAULTS)/$*
 	cp -r rtl $(MENDED_FAULTS)/$*/rtl
-	patch -s -p1 -d $(MENDED_FAULTS)/$* < tb/regressions/$*.patch
-	BENCH_DIR=$(MENDED_FAULTS)/$*/bench BENCH_RTL=$(MENDED_FAULTS)/$*/rtl scripts/run_bench.sh $($*_run) \
-	  > $(MENDED_FAULTS)/$*/runs.txt 2>&1 && { echo "mended-faults: $($*_run) passed on $*"; exit 1; } || true
-	grep -m 1 '$($*_message)' $(MENDED_FAULTS)/$*/bench/$($*_run).log
+	for fault in $($*_patches); do patch -s -p1 -d $(MENDED_FAULTS)/$* < tb/regressions/$$fault.patch || exit 1; done
+	BENCH_DIR=$(MENDED_FAULTS)/$*/bench BENCH_RTL=$(MENDED_FAULTS)/$*/rtl scripts/run_bench.sh $($*_runs) \
+	  > $(MENDED_FAULTS)/$*/runs.txt 2>&1 && { echo "mended-faults: the runs passed on $($*_patches)"; exit 1; } || true
+	$(foreach fault,$($*_patches),grep -m 1 '$($(fault)_message)' $(MENDED_FAULTS)/$*/bench/$($(fault)_run).log &&) true
 
 # sign-off groups that need only the sources
 .PHONY: function-core function-top mutants-core mutants-top
