@@ -92,6 +92,12 @@ workload (estimates; release 1.1 measured with today's sign-off: 1.129% and
 0.989%, ``runs/`` 16). The block holds 128,344 placed cells, 1,692 of them
 spares.
 
+After the release commit the bench gained a check that ``ch_ready`` rises
+within two cycles of a drop behind a waiting word 0 (design review row 122),
+with a fourth planted fault for ``make mended-faults``. The RTL, constraints
+and layouts are those of 044c3ea; CI's sign-off groups (``bench``,
+``coverage``, ``mutants`` at both levels) passed with the new bench.
+
 Limits of the results of release 1.2:
 
 * The top's groups carry no flop, so a top fix that needs one more register
